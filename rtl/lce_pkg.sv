@@ -42,4 +42,8 @@ package lce_pkg;
   // Scan
   localparam int SCAN_CHAINS = 9;
 
+  // Lane latencies in advancing cycles
+  localparam int LANE_KERNEL_LATENCY = 45;  // sample in to its weight in
+  localparam int LANE_MULT_LATENCY   = 5;   // weight in to result out
+
 endpackage

@@ -1,0 +1,236 @@
+// ============================================================================
+// lce_lane.sv  One FFT lane: kernel, multiplier and twiddle ROM
+// ============================================================================
+
+module lce_lane
+  import lce_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              advance,
+
+  // Samples
+  input  logic              in_valid,
+  input  logic              in_first,
+  input  logic [4:0]        in_line,
+  input  logic [31:0]       in_data,
+
+  // Pass settings
+  input  logic              inverse,
+  input  logic [1:0]        mult_mode,
+  input  logic signed [4:0] shift,
+
+  // Weight of the sample that entered LANE_KERNEL_LATENCY advancing cycles
+  // earlier, taken on this advancing edge
+  input  logic [31:0]       weight,
+
+  // Results
+  output logic              out_valid,
+  output logic [4:0]        out_line,
+  output logic [4:0]        out_index,
+  output logic [31:0]       out_data,
+
+  // Pass maximum
+  input  logic              peak_clear,
+  output logic [14:0]       peak
+);
+
+  // ==========================================================================
+  // Schedule
+  // ==========================================================================
+
+  // Advancing cycles after the kernel's input register
+  localparam int KERNEL   = 44;
+  localparam int OUTPUT   = KERNEL + LANE_MULT_LATENCY - 1;
+  localparam int EXPONENT = KERNEL - 4;
+
+  localparam logic [1:0] MODE_NONE   = 2'd0;
+  localparam logic [1:0] MODE_WEIGHT = 2'd2;
+
+  function automatic logic [4:0] reverse(input logic [4:0] value);
+    reverse = {value[0], value[1], value[2], value[3], value[4]};
+  endfunction
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // The gate also opens during reset, because the control flops behind it
+  // have a synchronous reset and the sequencer may hold advance low then.
+  logic gated_clk;
+
+  lce_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (advance | ~rst_n),
+    .test_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  logic        input_valid;
+  logic        input_first;
+  logic [4:0]  input_line;
+  logic [31:0] input_data;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= in_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    input_first <= in_first;
+    input_line  <= in_line;
+    input_data  <= in_data;
+  end
+
+  // ==========================================================================
+  // Normalizing shift
+  // ==========================================================================
+
+  // A negative shift is one step right, rounded half to even
+  function automatic logic [15:0] normalize(input logic [15:0] value, input logic [4:0] amount);
+    if (amount[4])
+      normalize = {value[15], value[15:1]} + 16'(value[1] & value[0]);
+    else
+      normalize = value << amount[3:0];
+  endfunction
+
+  logic [31:0] kernel_in;
+
+  always_ff @(posedge gated_clk) begin
+    kernel_in <= {normalize(input_data[31:16], shift), normalize(input_data[15:0], shift)};
+  end
+
+  // Position of the sample in kernel_in
+  logic [4:0] position;
+  logic [4:0] position_next;
+
+  assign position_next = input_first ? 5'd0 : position + 5'd1;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      position <= 5'd0;
+    else
+      position <= position_next;
+  end
+
+  // ==========================================================================
+  // Side band
+  // ==========================================================================
+
+  logic       valid_delay [OUTPUT + 1];
+  logic [4:0] line_delay  [OUTPUT + 1];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i <= OUTPUT; i++)
+        valid_delay[i] <= 1'b0;
+    end else begin
+      valid_delay[0] <= input_valid;
+      for (int i = 1; i <= OUTPUT; i++)
+        valid_delay[i] <= valid_delay[i - 1];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    line_delay[0] <= input_line;
+    for (int i = 1; i <= OUTPUT; i++)
+      line_delay[i] <= line_delay[i - 1];
+  end
+
+  // ==========================================================================
+  // Kernel
+  // ==========================================================================
+
+  logic [31:0] spectrum;
+
+  lce_kernel u_kernel (
+    .clk      (gated_clk),
+    .inverse  (inverse),
+    .position (position),
+    .data_in  (kernel_in),
+    .data_out (spectrum)
+  );
+
+  // ==========================================================================
+  // Multiplier operand
+  // ==========================================================================
+
+  // Twiddle W1024^(line * k), k the natural index of the bin
+  logic [9:0]  exponent;
+  logic [31:0] twiddle;
+
+  always_ff @(posedge gated_clk) begin
+    exponent <= line_delay[EXPONENT] * reverse(position - 5'(EXPONENT));
+  end
+
+  lce_twiddle u_twiddle (
+    .clk      (gated_clk),
+    .inverse  (inverse),
+    .exponent (exponent),
+    .twiddle  (twiddle)
+  );
+
+  logic [31:0] factor;
+
+  always_ff @(posedge gated_clk) begin
+    if (mult_mode == MODE_WEIGHT)
+      factor <= weight;
+    else
+      factor <= twiddle;
+  end
+
+  // ==========================================================================
+  // Multiplier
+  // ==========================================================================
+
+  lce_cmul u_multiply (
+    .clk     (gated_clk),
+    .bypass  (mult_mode == MODE_NONE),
+    .value   (spectrum),
+    .weight  (factor),
+    .product (out_data)
+  );
+
+  logic [4:0] index;
+
+  always_ff @(posedge gated_clk) begin
+    index <= reverse(position_next - 5'(OUTPUT));
+  end
+
+  assign out_valid = valid_delay[OUTPUT];
+  assign out_line  = line_delay[OUTPUT];
+  assign out_index = index;
+
+  // ==========================================================================
+  // Peak recorder
+  // ==========================================================================
+
+  logic [14:0] size_real;
+  logic [14:0] size_imag;
+  logic [14:0] size;
+  logic [14:0] kept;
+  logic [14:0] seen;
+
+  assign size_real = out_data[14:0] ^ {15{out_data[15]}};
+  assign size_imag = out_data[30:16] ^ {15{out_data[31]}};
+  assign size      = (size_real > size_imag) ? size_real : size_imag;
+  assign kept      = peak_clear ? 15'd0 : peak;
+  assign seen      = out_valid ? size : 15'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      peak <= 15'd0;
+    else if (seen > kept)
+      peak <= seen;
+    else
+      peak <= kept;
+  end
+
+endmodule

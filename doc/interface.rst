@@ -91,7 +91,7 @@ Beat  Bits         Field     Format
 A tap count of 0 or above 512 sets ERROR bit 0 (TAPS) and is used as 1 or 512.
 A non-zero reserved field sets ERROR bit 1 (RESERVED) and is ignored.
 ``in_tlast`` = 1 on a descriptor beat sets ERROR bit 2 (DESC_LAST) and is
-ignored. Both bits are set when the pair is accepted.
+ignored. ERROR bits 0 and 1 are set when the pair is accepted.
 
 2.3 Channels
 ------------

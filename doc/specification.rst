@@ -95,7 +95,7 @@ At each channel boundary the next filter's taps are transformed by two passes
 on the lanes (the filter transform of section 3.7), which adds
 2 x (1,024/LANES + 56) = 2,048/LANES + 112 cycles. The frame time is therefore
 measured within a channel, and the switch has its own figure. The testbench
-prints both as follows.
+prints the figures in the following table.
 
 ==================================  ===========================================  =================
 Figure                              Definition                                   Limit
@@ -173,8 +173,8 @@ The output gating of section 3.8 uses the same multiplier.
 
 The frame unit records, for each half frame, the largest exponent field e of
 its finite non-zero products and whether it holds a non-finite product. The
-frame exponent E is the larger of the two halves' values, and E = 0 when both
-halves are zero. Each product with significand S = 128 + fraction is converted
+frame exponent E is the larger of the two halves' values, and E = 0 when
+neither half holds a finite non-zero product. Each product with significand S = 128 + fraction is converted
 as the pass-1 read passes it to the lanes.
 
 ::
@@ -186,9 +186,9 @@ as the pass-1 read passes it to the lanes.
 Zero and non-finite products give q = 0. The frame store keeps BF16 products,
 so the retained half is converted again with the exponent of each new frame.
 The conversion keeps the full 16-bit range (\|q\| <= 32,640) because pass-1
-inputs are real. A real input bounded by 32,640 keeps every kernel value within
-that magnitude, since every radix-2 stage halves, so no component of pass 1
-can overflow.
+inputs are real. Every radix-2 stage halves, so the complex magnitude of every
+pass-1 value stays within the input bound of 32,640, apart from rounding, and
+no component can overflow.
 
 3.3 Kernel
 ----------
@@ -205,13 +205,12 @@ even.
 Step  Operation
 ====  ====================================================================
 1     butterfly, span 16
-2     positions with p mod 32 in 24..31 multiplied by -j (forward) or +j
-      (inverse)
+2     positions 24 to 31 multiplied by -j (forward) or +j (inverse)
 3     butterfly, span 8
 4     position p multiplied by W32^(n·m), with n = p mod 8 and m the 2-bit
       reversal of (p div 8) mod 4
 5     butterfly, span 4
-6     positions with p mod 8 in 6..7 multiplied by -j or +j
+6     positions with p mod 8 equal to 6 or 7 multiplied by -j or +j
 7     butterfly, span 2
 8     position p multiplied by W8^(n·m), with n = p mod 2 and m the 2-bit
       reversal of (p div 2) mod 4
@@ -281,8 +280,9 @@ result, whose real part is output sample 32·(n1 - 16) + n2 of the new half.
 Each pass records M, the largest one's-complement magnitude (v < 0 ? ~v : v)
 of every real and imaginary component that it writes. Before passes 2, 3 and
 4 the lanes shift their inputs by s = 13 - floor(log2 M), with M of the
-previous pass, or by s = 0 when M = 0. The range of s is -1 to 13. A left shift needs no rounding, and s = -1
-is an arithmetic right shift by one, rounded half to even.
+previous pass, or by s = 0 when M = 0. The range of s is -1 to 13. A left
+shift needs no rounding, and s = -1 is an arithmetic right shift by one,
+rounded half to even.
 
 The shift brings the largest component to [2^13, 2^14) and leaves one guard
 bit. The complex magnitude of an input is then below 2^14 · √2 (23,170), and
@@ -304,8 +304,8 @@ pass 4 minus 10, for the inverse transform's 1/1,024.
 
 The filter transform runs pass 1 on the taps h[32·n1 + n2] (zero beyond the
 tap count and from tap 512 on), shifts by s1 as in section 3.6, and runs
-pass 2 with no multiplier. The spectrum is stored as pass 2 writes it, and H(k1,
-k2) is element (k1, k2) of that result. From the largest magnitude MH of the
+pass 2 with no multiplier. The spectrum is stored as pass 2 writes it, and
+H(k1, k2) is element (k1, k2) of that result. From the largest magnitude MH of the
 stored bins the read shift is sH = 14 - floor(log2 MH), or 0 when MH = 0.
 
 The spectrum read path shifts every bin left by sH, so the lane multiplier sees

@@ -1,0 +1,143 @@
+# ============================================================================
+# make_vectors.py  Generator testbench vectors from the reference model
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
+
+import lce_model as model
+
+COUNTS = (1, 2, 7, 8, 9, 200, 511, 512)
+WORDS = model.MAX_TAPS // 8
+WEIGHTS = model.HIDDEN * model.FEATURES
+
+
+# ----------------------------------------------------------------------------
+# Filters
+# ----------------------------------------------------------------------------
+
+def random_decay(rng):
+    return rng.choice((rng.randint(-32768, -1), rng.randint(1, 32766)))
+
+
+def slow_decay(rng):
+    """A decay near 1 or -1, so that long filters keep nonzero taps."""
+    return rng.choice((rng.randint(32000, 32766), rng.randint(-32768, -32000)))
+
+
+def filter_list(rng):
+    """Hidden weights, projection, decay and count of every filter."""
+    filters = []
+    decays = [32767, 0, -32768, -1, 1, 32767, -32767, 32767]
+    for count in COUNTS:
+        chosen = [decays.pop(0), random_decay(rng)]
+        if count >= 200:
+            chosen += [slow_decay(rng), slow_decay(rng)]
+        for decay in chosen:
+            hidden = [rng.randint(-128, 127) for _ in range(WEIGHTS)]
+            projection = [rng.randint(-128, 127) for _ in range(model.HIDDEN)]
+            filters.append((hidden, projection, decay, count))
+
+    # Exact halves in both roundings. Decay 0.5 gives windows of 2^(15 - t),
+    # with ties at w = 32767 and w = 1. Unit 0 alone has activation
+    # 19520 = 305 * 2^6, so P = -128 gives a tap of -152.5 at t = 3 and P = 64
+    # one of 152.5 at t = 2, which round up and down.
+    for weight in (-128, 64):
+        hidden = [0] * WEIGHTS
+        hidden[0] = -115
+        projection = [0] * model.HIDDEN
+        projection[0] = weight
+        filters.append((hidden, projection, 16384, 16))
+
+    # Largest weights, for the widest sums and projection
+    for value in (-128, 127):
+        hidden = [value] * WEIGHTS
+        projection = [value] * model.HIDDEN
+        filters.append((hidden, projection, 32767, 512))
+    projection = [rng.choice((-128, 127)) for _ in range(model.HIDDEN)]
+    hidden = [rng.choice((-128, 127)) for _ in range(WEIGHTS)]
+    filters.append((hidden, projection, -32768, 512))
+    return filters
+
+
+def rounding_ties(hidden, projection, decay, count):
+    """Taps and window steps of a filter that round an exact half."""
+    taps = 0
+    windows = 0
+    window = 32767
+    for tap in range(count):
+        feature = model.features(tap)
+        total = 0
+        for unit in range(model.HIDDEN):
+            weights = hidden[model.FEATURES * unit:model.FEATURES * (unit + 1)]
+            hidden_sum = sum(w * f for w, f in zip(weights, feature))
+            index = (hidden_sum >> model.ACTIVATION_SHIFT) & 1023
+            total += projection[unit] * model.sine(index)
+        taps += (total * window) % (1 << 26) == 1 << 25
+        windows += (window * decay) % (1 << 15) == 1 << 14
+        window = model.rhe_shift(window * decay, 15)
+    return taps, windows
+
+
+def settings_word(hidden, projection, decay, count):
+    word = 0
+    for index, weight in enumerate(hidden):
+        word |= (weight & 0xFF) << (8 * index)
+    for index, weight in enumerate(projection):
+        word |= (weight & 0xFF) << (640 + 8 * index)
+    word |= (decay & 0xFFFF) << 768
+    word |= count << 784
+    return word
+
+
+def tap_words(taps):
+    words = []
+    for word in range(WORDS):
+        value = 0
+        for slot in range(8):
+            value |= (taps[8 * word + slot] & 0xFFFF) << (16 * slot)
+        words.append(value)
+    return words
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--out', default='build/unit_generator')
+    parser.add_argument('--seed', type=int, default=1)
+    arguments = parser.parse_args()
+    rng = random.Random(arguments.seed)
+    os.makedirs(arguments.out, exist_ok=True)
+
+    settings = []
+    expected = []
+    tap_ties = 0
+    window_ties = 0
+    for hidden, projection, decay, count in filter_list(rng):
+        taps = model.generate_taps(hidden, projection, decay, count)
+        ties = rounding_ties(hidden, projection, decay, count)
+        tap_ties += ties[0]
+        window_ties += ties[1]
+        settings.append(settings_word(hidden, projection, decay, count))
+        expected.extend(tap_words(taps))
+
+    files = {
+        'sizes.hex': [len(settings)],
+        'settings.hex': settings,
+        'expected.hex': expected,
+    }
+    for name, words in files.items():
+        with open(os.path.join(arguments.out, name), 'w') as handle:
+            handle.write(''.join(f'{word:x}\n' for word in words))
+    print(f'{len(settings)} filters in {arguments.out}, rounding ties: '
+          f'{tap_ties} taps, {window_ties} windows')
+    if tap_ties == 0 or window_ties == 0:
+        sys.exit('the filters hold no tie in one of the roundings')
+
+
+if __name__ == '__main__':
+    main()

@@ -103,6 +103,7 @@ module lce_network
   logic [BANKS-1:0]            rotation;
   logic [BANKS-1:0]            data_half;
   logic [BANKS-1:0]            data_rotation;
+  logic [BANKS-1:0]            lane_rotation;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,11 +136,13 @@ module lce_network
 
   assign read_enable = (lane_pending & {BANKS{advance}}) | {BANKS{drain_pending}};
 
-  // Selects for the data the banks return
+  // Selects for the data the banks return. The lanes' copy of the rotation
+  // also carries the source, which keeps that gate off the macro path.
   always_ff @(posedge clk) begin
     if (drain_pending | advance) begin
       data_half     <= half_select;
       data_rotation <= rotation;
+      lane_rotation <= rotation & {BANKS{source_banks}};
     end
   end
 
@@ -150,29 +153,32 @@ module lce_network
   // Kept to one half-word mux and one one-hot rotation from the macro outputs
   // to the lane input registers.
   logic [BANKS-1:0][COMPLEX_W-1:0] word;
-  logic [BANKS-1:0][COMPLEX_W-1:0] rotated;
+  logic [LANES-1:0][COMPLEX_W-1:0] rotated;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++)
       word[bank] = data_half[bank] ? read_data[bank][63:32] : read_data[bank][31:0];
   end
 
+  // Lane l and drain sample s take bank (base + l) and (row + s) mod 4
   always_comb begin
-    for (int lane = 0; lane < BANKS; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       rotated[lane] = '0;
       for (int bank = 0; bank < BANKS; bank++)
-        rotated[lane] = rotated[lane] | (word[bank] & {COMPLEX_W{data_rotation[(bank - lane) & 3]}});
+        rotated[lane] = rotated[lane] | (word[bank] & {COMPLEX_W{lane_rotation[(bank - lane) & 3]}});
     end
   end
 
   always_comb begin
+    drain_data = '0;
     for (int sample = 0; sample < BANKS; sample++)
-      drain_data[16*sample +: 16] = rotated[sample][15:0];
+      for (int bank = 0; bank < BANKS; bank++)
+        drain_data[16*sample +: 16] = drain_data[16*sample +: 16] | (word[bank][15:0] & {16{data_rotation[(bank - sample) & 3]}});
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
-      lane_data[lane] = (rotated[lane] & {COMPLEX_W{source_banks}})
+      lane_data[lane] = rotated[lane]
                       | (store_samples[lane] & {COMPLEX_W{source_store}})
                       | (tap_samples[lane] & {COMPLEX_W{source_taps}});
   end

@@ -16,12 +16,13 @@ import lce_model as model
 # Channels: beats, tap count, decay
 # ----------------------------------------------------------------------------
 
-# Three frames with a partial last half, then one short frame, then two full
-# frames. The third channel reuses the first channel's spectrum bank.
+# Three full frames, one frame, then three frames with a partial last half.
+# The switch after the first channel finds the next filter ready, and the
+# third channel reuses the first channel's spectrum bank.
 CHANNELS = [
-    (326, 512, 32440),
-    (90, 7, -20000),
-    (256, 200, 32767),
+    (384, 512, 32440),
+    (128, 7, -20000),
+    (326, 200, 32767),
 ]
 
 

@@ -78,9 +78,9 @@ covers each.
 |     | logic cells, three times the planned 52,000. |          | count against 52,000.                    |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R12 | Full-scale normalization lets complex        | serious  | Passes 2 to 4 and the filter transform's | tb/lce_tb.sv, run        |
-|     | products overflow 16 bits. A frame 32,000    |          | pass 2 keep one guard bit, and every     | test=special             |
-|     | cos(2π 5n/1,024 + 45°) with a filter whose   |          | multiplier saturates. Frame conversion   |                          |
-|     | largest bin is bin 5 at -45° drives a pass-2 |          | keeps the full range, because pass 1     |                          |
+|     | products overflow 16 bits. A frame 32,000    |          | pass 2 keep one guard bit, and every     | test=snr (tone case),    |
+|     | cos(2π 5n/1,024 + 45°) with a filter whose   |          | multiplier saturates. Frame conversion   | and the bin-5 check of   |
+|     | largest bin is bin 5 at -45° drives a pass-2 |          | keeps the full range, because pass 1     | model/make_cases.py      |
 |     | product past 32,767.                         |          | inputs are real.                         |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R13 | A core reset changed ``cfg_ack`` and         | serious  | ``rst_n`` reaches ``cfg_clk`` through a  | tb/lce_tb.sv, runs       |

@@ -41,7 +41,9 @@ Unit                  Instance                          Function
 ====================  ================================  ==================================================
 Frame unit            ``u_frame_unit``                  input handshake, descriptor capture, entry
                                                         products, half-frame exponents, frame store writes
-Lane (LANES of them)  ``u_lane0`` ...                   normalizing shift, 32-point kernel, complex
+Frame store port      ``u_store_port``                  pass-1 reads of the frame store, conversion to
+                                                        16 bits
+Lane (LANES of them)  ``lanes[i].u_lane``               normalizing shift, 32-point kernel, complex
                                                         multiplier, twiddle ROM, peak recorder
 Transpose network     ``u_network``                     bank read select, half-word select and lane
                                                         rotation, write rotation and masks, drain reads
@@ -49,6 +51,8 @@ Sequencer             ``u_sequencer``                   passes, frames and chann
                                                         roles, slot-map parity, exponents
 Filter generator      ``u_generator``                   taps of the next filter into the spare spectrum
                                                         bank
+Spectrum path         ``u_spectrum_path``               spectrum bank ports, tap reads, bin writes, bin
+                                                        reads with the read shift
 Output unit           ``u_output_unit``                 drain, conversion to BF16, x2 gating, output
                                                         handshake
 Register port         ``u_regport_front``,              ``cfg_clk`` front end and the ``clk`` register
@@ -118,8 +122,9 @@ records.
 
 A tap needs 80 hidden multiply-accumulates (16 units of five features) and 16
 projection products. Eight multiply-accumulate units give 12 cycles a tap, so
-a 512-tap filter takes 6,144 cycles plus the pipeline fill. The filter of
-channel c + 1 is generated while channel c is convolved.
+a 512-tap filter takes 6,144 cycles plus the pipeline fill, 6,173 cycles in the
+generator's unit bench. The filter of channel c + 1 is generated while channel
+c is convolved.
 
 The generator must deliver one filter per channel. A channel of n frames holds
 the lanes for its filter transform and its frames, which is
@@ -363,18 +368,23 @@ channel's descriptor pair.
 The model's outputs are checked against a double-precision causal convolution
 of the same BF16 entry products with the taps h/32,768, gated by the same x2.
 The signal-to-noise ratio, the reference's energy over the error's energy
-over a whole channel, must be at least the values below. The model figures
-are those of the model's test cases.
+over a whole channel, must be at least 40 dB for white-noise, single-tap and
+decaying 512-tap filters, and at least 34 dB for frames with a peak and
+samples 20 to 40 dB below it. The following table gives the model figures of
+the testbench's floating-point cases.
 
-=====================================================  =======  ============
-Case                                                   Minimum  Model figure
-=====================================================  =======  ============
-white full-scale frames, unit filter                   40 dB    58 dB
-one scaled tap                                         40 dB    52 dB
-decaying 512-tap filter                                40 dB    46 dB
-frames with a peak and samples 20, 30 and 40 dB below  34 dB    45, 38 and
-                                                                36 dB
-=====================================================  =======  ============
+====================================================  =====================  =======  ============
+Samples                                               Filter                 Minimum  Model figure
+====================================================  =====================  =======  ============
+white noise                                           one full-scale tap     40 dB    52.3 dB
+a single sample                                       one full-scale tap     40 dB    54.2 dB
+white noise                                           one scaled tap         40 dB    51.3 dB
+white noise                                           512 decaying taps      40 dB    43.5 dB
+a peak with samples 20, 30 and 40 dB below            one full-scale tap     34 dB    46.6 dB
+a peak with samples 20, 30 and 40 dB below            512 decaying taps      34 dB    36.9 dB
+full-scale tone against the phase of its bin          96 taps                40 dB    49.5 dB
+full-scale tone at bin 5 and +45°, in the model only  512 taps, bin 5, -45°  40 dB    52.9 dB
+====================================================  =====================  =======  ============
 
 4 Memories
 ==========

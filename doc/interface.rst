@@ -104,8 +104,8 @@ send pairs less far ahead, at a cost in throughput, but never further (see the
 Integration Notes, section 7).
 
 A pair is accepted only while the generator is idle and the channel's spectrum
-bank is free. Channel c uses the bank of channel c - 2, which is freed after
-that channel's last pass 2. Until then beat 1 of the pair is not taken, and the
+bank is free. Channel c uses spectrum bank c mod 2, which channel c - 2 frees
+after its last pass 2. Until then beat 1 of the pair is not taken, and the
 beats behind it wait. Every 128 sample beats of a channel make a half frame,
 and a partial last half is padded with zeros. The channel's output has exactly
 as many beats as its input.
@@ -130,16 +130,16 @@ on a beat other than the channel's last or 0 on the last.
 The register file is in the ``clk`` domain and is reset by ``rst_n`` only. Its
 registers are listed in the following table. Reads have no side effects.
 
-=========================  ========  ======  ========  ============================================
-Address                    Name      Access  Reset     Content
-=========================  ========  ======  ========  ============================================
-0x0000                     ID        RO      see text  0x4C434500 + LANES (0x4C434502 at LANES = 2)
-0x0004                     STATUS    RO      0         section 3.2
-0x0008                     ERROR     RW1C    0         sticky error flags, section 3.3
-0x000C                     CHANNELS  RO      0         channels completed, modulo 2^32
-0x0010                     FRAMES    RO      0         frames completed, modulo 2^32
-0x0100 + 4r (r = 0 to 19)  HIDDEN_W  RW      0         hidden weights, section 3.4
-=========================  ========  ======  ========  ============================================
+=========================  ========  ======  =====  ============================================
+Address                    Name      Access  Reset  Content
+=========================  ========  ======  =====  ============================================
+0x0000                     ID        RO      fixed  0x4C434500 + LANES (0x4C434502 at LANES = 2)
+0x0004                     STATUS    RO      0      section 3.2
+0x0008                     ERROR     RW1C    0      sticky error flags, section 3.3
+0x000C                     CHANNELS  RO      0      channels completed, modulo 2^32
+0x0010                     FRAMES    RO      0      frames completed, modulo 2^32
+0x0100 + 4r (r = 0 to 19)  HIDDEN_W  RW      0      hidden weights, section 3.4
+=========================  ========  ======  =====  ============================================
 
 A channel or frame is completed when its last output beat is taken. Any other
 address reads 0, ignores a write and sets ERROR bit 6 (ADDRESS). A write to a

@@ -33,8 +33,9 @@ Clock        ``func``  ``shift``  Pin     Integration
 The scratchpad and vector neighbours exchange streams with ``lce`` flop to
 flop, on trees balanced to the same latency. The chip tree must therefore
 deliver ``clk`` so that the neighbours' port registers see the same mean
-arrival as the block's registers. The block's mean arrival is part of its
-Liberty model. The block's timing assumes 30 ps of setup and 8 ps of hold
+arrival as the block's registers. That arrival, the block's insertion delay, is
+given in the clock-tree run record, and the block's Liberty model times the
+ports from the ``clk`` pin. The block's timing assumes 30 ps of setup and 8 ps of hold
 uncertainty on ``clk``, and 120 ps and 8 ps on ``cfg_clk``.
 
 3 Resets
@@ -42,8 +43,8 @@ uncertainty on ``clk``, and 120 ps and 8 ps on ``cfg_clk``.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low, may be asserted and released at any phase, and are
-synchronized inside the block. Each must stay asserted for at least 16 ns, and
-either may be asserted alone. What each does alone is given in the Cagayan-LCE
+synchronized inside the block. Either may be asserted alone. The shortest
+assertion and what each reset does alone are given in the Cagayan-LCE
 Interface, section 6. In ``shift`` mode ``test_mode`` bypasses the reset
 synchronizers, so the tester drives the resets of the logic directly from the
 pins.
@@ -73,8 +74,7 @@ The delay of an interface applies in both directions, so ``in_tready`` and
 carries 500 ps of input delay.
 
 The test ports are static in ``func`` and carry 500 ps. In ``shift`` every
-port has 3,000 ps of external delay in a 10,000 ps period.
-The resets are asynchronous and have no budget. Their paths inside the block,
+port has 3,000 ps of external delay in a 10,000 ps period. The resets are asynchronous and have no budget. Their paths inside the block,
 like every crossing between the two clocks, are bounded at 1.0 ns.
 
 5 Scan
@@ -93,8 +93,8 @@ chain lengths are given in the placement record.
 
 ``VDD`` and ``VSS`` are pins on M9, along the straps of the block's M8 and M9
 mesh, and the chip grid connects to them there. Signals use M1 to M7. The
-block meets a static IR drop of 2 percent of the supply on each net, measured
-from its M9 pins, with the macro powers of the Cagayan-LCE Specification,
+block's static IR drop is limited to 2 percent of the supply on each net,
+measured from its M9 pins, with the macro powers of the Cagayan-LCE Specification,
 section 6.4. The drop of the chip grid up to those pins adds to it and must be
 budgeted at chip level. The block's power on the workload is given in the run
 records.
@@ -118,10 +118,11 @@ wait. Gate beat i must never wait for output beat i.
 7.2 Weights
 -----------
 
-A HIDDEN_W write applies to a channel exactly when its ``cfg_ack`` has been
-seen before the first beat of the channel's descriptor pair is sent. A write
-made while a filter is generated waits for that filter to finish, so its
-``cfg_ack`` can take up to a filter's generation time.
+A HIDDEN_W write is sure to apply to a channel when its ``cfg_ack`` has been
+seen before the first beat of the channel's descriptor pair is sent. Otherwise
+it may apply to that channel or only to later ones. A write made while a
+filter is generated waits for that filter to finish, so its ``cfg_ack`` can
+take up to a filter's generation time.
 
 7.3 Restart after a core reset
 ------------------------------
@@ -129,8 +130,9 @@ made while a filter is generated waits for that filter to finish, so its
 A core reset discards every channel in progress. The host restarts as
 follows.
 
-1. Hold ``rst_n`` low for at least 16 ns, and count every stream position as
-   lost, except output beats already taken.
+1. Hold ``rst_n`` low for at least the time given in the Cagayan-LCE
+   Interface, section 6.1, and count every stream position as lost, except
+   output beats already taken.
 2. After release, write all 20 HIDDEN_W registers, which read 0 after the
    reset, and wait for each ``cfg_ack``.
 3. Restart the input stream with D0 D1 S0 of the first channel to be

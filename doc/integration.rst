@@ -93,11 +93,10 @@ chain lengths are given in the placement record.
 
 ``VDD`` and ``VSS`` are pins on M9, along the straps of the block's M8 and M9
 mesh, and the chip grid connects to them there. Signals use M1 to M7. The
-block's static IR drop is limited to 2 percent of the supply on each net,
-measured from its M9 pins, with the macro powers of the Cagayan-LCE Specification,
-section 6.4. The drop of the chip grid up to those pins adds to it and must be
-budgeted at chip level. The block's power on the workload is given in the run
-records.
+block's static IR drop limit, with the macro powers assumed for it, is given in
+the Cagayan-LCE Specification, section 6.4, and is measured from the M9 pins.
+The drop of the chip grid up to those pins adds to it and must be budgeted at
+chip level. The block's power on the workload is given in the run records.
 
 7 Host rules
 ============

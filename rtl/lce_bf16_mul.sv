@@ -40,20 +40,19 @@ module lce_bf16_mul (
   logic              nan_1;
   logic              infinite_1;
   logic              zero_1;
-  logic [11:0]       low_part_1;
-  logic [11:0]       high_part_1;
+  logic [9:0]        part_1 [4];
   logic signed [9:0] exponent_1;
 
-  // The 8 x 8 product is split into two 8 x 4 products because the whole
-  // product does not fit one stage at the slow corner.
+  // The 8 x 8 product does not fit one stage at the slow corner, so stage 1
+  // forms four 8 x 2 partial products and stage 2 adds them.
   always_ff @(posedge clk) begin
     if (enable) begin
       sign_1      <= a[15] ^ b[15];
       nan_1       <= nan_a | nan_b | (infinite_a & zero_b) | (infinite_b & zero_a);
       infinite_1  <= infinite_a | infinite_b;
       zero_1      <= zero_a | zero_b;
-      low_part_1  <= significand_a * significand_b[3:0];
-      high_part_1 <= significand_a * significand_b[7:4];
+      for (int group = 0; group < 4; group++)
+        part_1[group] <= significand_a * significand_b[2*group +: 2];
       exponent_1  <= $signed({2'b00, exponent_a}) + $signed({2'b00, exponent_b}) - 10'sd127;
     end
   end
@@ -79,7 +78,8 @@ module lce_bf16_mul (
       nan_2          <= nan_1;
       infinite_2     <= infinite_1;
       zero_2         <= zero_1;
-      significands_2 <= {4'd0, low_part_1} + {high_part_1, 4'd0};
+      significands_2 <= {6'd0, part_1[0]} + {4'd0, part_1[1], 2'd0}
+                      + {2'd0, part_1[2], 4'd0} + {part_1[3], 6'd0};
       exponent_2     <= exponent_1[7:0];
       above_2[0]     <= exponent_1 >= 10'sd255;
       above_2[1]     <= exponent_1 >= 10'sd254;

@@ -1,0 +1,19 @@
+// ============================================================================
+// lce_clock_gate.sv  Latch-based clock gate on the ASAP7 ICG cell
+// ============================================================================
+
+module lce_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ============================================================================
+// lce_sync.sv  Two-flop synchronizer for independent single bits
+// ============================================================================
+
+module lce_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  // Neither stage is reset, so the first stage loads only from its source.
+  // The source is reset in its own domain and the output follows two edges later.
+  always_ff @(posedge clk) begin
+    first_stage  <= async_in;
+    second_stage <= first_stage;
+  end
+
+  assign sync_out = second_stage;
+
+endmodule

@@ -9,7 +9,7 @@ Cagayan-LCE Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11 came
 from that review, and R12 to R16 from a second reading of the plan once the
-interface had been settled. Every finding except R11 led to the fix shown.
+interface had been settled. Each finding except R11 led to the fix shown.
 
 The findings are listed in the following table with the test or run that
 covers each.
@@ -19,7 +19,7 @@ covers each.
 +=====+==============================================+==========+==========================================+==========================+
 | R1  | The two-pass filter transform (2 x (512 +    | serious  | ``frame_cycles`` is defined within a     | tb/lce_tb.sv, run        |
 |     | 56) = 1,136 cycles at LANES = 2) runs at     |          | channel, and the switch has its own      | test=workload            |
-|     | every channel boundary, so a run of          |          | figure ``channel_switch_cycles``, at     |                          |
+|     | each channel boundary, so a run of           |          | figure ``channel_switch_cycles``, at     |                          |
 |     | four-frame channels averages 2,556 cycles a  |          | most 6,144/LANES + 336. Both are locked  |                          |
 |     | frame against the 2,272 stated.              |          | goals.                                   |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
@@ -31,11 +31,11 @@ covers each.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R3  | The spectrum left the filter transform at    | serious  | Bins are normalized to full-range Q1.15  | tb/lce_tb.sv, run        |
 |     | 1/1,024 scale with no exponent. With a unit  |          | with one spectrum exponent, which is     | test=snr                 |
-|     | filter (h[0] = 0x7FFF) every bin is 32 LSB,  |          | added to the output exponent.            |                          |
-|     | and every kept output of a single-sample     |          |                                          |                          |
+|     | filter (h[0] = 0x7FFF) each bin is 32 LSB,   |          | added to the output exponent.            |                          |
+|     | and all kept outputs of a single-sample      |          |                                          |                          |
 |     | frame rounds to zero.                        |          |                                          |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
-| R4  | With a halving at every stage and no         | serious  | Block floating point through all four    | tb/lce_tb.sv, run        |
+| R4  | With a halving at each stage and no          | serious  | Block floating point through all four    | tb/lce_tb.sv, run        |
 |     | renormalization, a unit-gain filter loses    |          | passes. Each pass records its largest    | test=snr                 |
 |     | about ten bits. White full-scale frames give |          | magnitude, and the next pass shifts by   |                          |
 |     | outputs of about 19 LSB RMS (about 32 dB).   |          | the headroom and adjusts the exponent.   |                          |
@@ -64,7 +64,7 @@ covers each.
 |     | bank with no room for the frame unit.        |          | band (Specification, section 6.2).       |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R9  | Hold repair at about five buffers on each of | moderate | Growth is budgeted at 20 to 25 percent,  | runs/ placement record,  |
-|     | 926 SRAM inputs, scan-shift hold and the     |          | and buffer room is kept at every macro's | then the hold repair     |
+|     | 926 SRAM inputs, scan-shift hold and the     |          | and buffer room is kept at each macro's  | then the hold repair     |
 |     | clock tree add about 7,700 cells (17         |          | pin face.                                | record                   |
 |     | percent), beyond the 10 to 15 percent        |          |                                          |                          |
 |     | planned.                                     |          |                                          |                          |
@@ -78,8 +78,8 @@ covers each.
 |     | logic cells, three times the planned 52,000. |          | count against 52,000.                    |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R12 | Full-scale normalization lets complex        | serious  | Passes 2 to 4 and the filter transform's | tb/lce_tb.sv, run        |
-|     | products overflow 16 bits. A frame 32,000    |          | pass 2 keep one guard bit, and every     | test=snr (tone case),    |
-|     | cos(2π 5n/1,024 + 45°) with a filter whose   |          | multiplier saturates. Frame conversion   | and the bin-5 check of   |
+|     | products overflow 16 bits. A frame 32,000    |          | pass 2 keep one guard bit, and all       | test=snr (tone case),    |
+|     | cos(2π 5n/1,024 + 45°) with a filter whose   |          | multipliers saturate. Frame conversion   | and the bin-5 check of   |
 |     | largest bin is bin 5 at -45° drives a pass-2 |          | keeps the full range, because pass 1     | model/make_cases.py      |
 |     | product past 32,767.                         |          | inputs are real.                         |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
@@ -91,8 +91,8 @@ covers each.
 |     |                                              |          | carries the right data.                  |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R14 | After a core reset in mid-stream the         | serious  | A core reset discards all channel state, | tb/lce_tb.sv, run        |
-|     | neighbours went on with their streams, and   |          | and every neighbour restarts from D0 D1  | test=core_reset          |
-|     | channels hung or took the wrong filter.      |          | S0 and x2 beat 0.                        |                          |
+|     | neighbours went on with their streams, and   |          | and all neighbours restart from D0 D1 S0 | test=core_reset          |
+|     | channels hung or took the wrong filter.      |          | and x2 beat 0.                           |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R15 | A configuration reset in mid-access could    | serious  | The captured write flag, address and     | tb/lce_tb.sv, run        |
 |     | change the captured address or data while    |          | data are not reset and are held until    | test=cfg_reset           |
@@ -100,7 +100,7 @@ covers each.
 |     | a wrong register could be written.           |          |                                          |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
 | R16 | Infinite and NaN products and results became | moderate | A non-finite product flags its half,     | tb/lce_tb.sv, run        |
-|     | finite numbers in the conversions.           |          | every frame with a flagged half outputs  | test=special             |
+|     | finite numbers in the conversions.           |          | each frame with a flagged half outputs   | test=special             |
 |     |                                              |          | 0x7FC0, and an output overflow gives a   |                          |
 |     |                                              |          | signed infinity.                         |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -52,11 +52,11 @@ pins.
 4 Port timing
 =============
 
-Every budget counts from the mean clock arrival at the block's registers, not
+Each budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. A neighbour that times its side against the same mean
 arrival gets the rest of the period. Each port is driven by a
 ``BUFx2_ASAP7_75t_R`` and loaded with 8 fF, and the minimum external delay is
-0 ns on every port. The budgets in ``func`` are given in the following table.
+0 ns on all ports. The budgets in ``func`` are given in the following table.
 The inside budget is the period less the external delay and the setup
 uncertainty.
 
@@ -73,9 +73,9 @@ The delay of an interface applies in both directions, so ``in_tready`` and
 ``x2_tready`` carry 450 ps and 400 ps of output delay and ``out_tready``
 carries 500 ps of input delay.
 
-The test ports are static in ``func`` and carry 500 ps. In ``shift`` every
-port has 3,000 ps of external delay in a 10,000 ps period. The resets are asynchronous and have no budget. Their paths inside the block,
-like every crossing between the two clocks, are bounded at 1.0 ns.
+The test ports are static in ``func`` and carry 500 ps. In ``shift`` all
+ports have 3,000 ps of external delay in a 10,000 ps period. The resets are asynchronous and have no budget. Their paths inside the block,
+like all crossings between the two clocks, are bounded at 1.0 ns.
 
 5 Scan
 ======
@@ -110,8 +110,8 @@ In D0 D1 D2 S0, for example, the pair D2 needs the spectrum bank of channel 0,
 which is freed only after channel 0's last pass 2. That pass needs the samples
 of channel 0, which wait behind D2. Nothing moves again until ``rst_n``.
 
-A host must also send gate beats and take output beats without waiting for its
-own input traffic to finish, because the input stream stalls while outputs
+A host must also send gate beats and take output beats without waiting for the
+input traffic to finish, because the input stream stalls while outputs
 wait. Gate beat i must never wait for output beat i.
 
 7.2 Weights
@@ -126,11 +126,11 @@ take up to a filter's generation time.
 7.3 Restart after a core reset
 ------------------------------
 
-A core reset discards every channel in progress. The host restarts as
+A core reset discards all channels in progress. The host restarts as
 follows.
 
 1. Hold ``rst_n`` low for at least the time given in the Cagayan-LCE
-   Interface, section 6.1, and count every stream position as lost, except
+   Interface, section 6.1, and count all stream positions as lost, except
    output beats already taken.
 2. After release, write all 20 HIDDEN_W registers, which read 0 after the
    reset, and wait for each ``cfg_ack``.
@@ -160,5 +160,5 @@ SDC           constraints for ``func`` and ``shift``
 Python model  bit-exact reference model of the arithmetic
 ============  ==================================================
 
-The SRAM macros have typical-only Liberty models, so every timing figure of a
-macro path is an estimate.
+The SRAM macros have typical-only Liberty models, so the timing figures of
+macro paths are estimates.

@@ -10,9 +10,9 @@ Cagayan-LCE Interface
 =======
 
 The block ``lce`` has three AXI4-Stream ports on ``clk``, a request and
-acknowledge register port on ``cfg_clk``, and test ports. Every stream and
-register-port output is driven by a flop, and every input is captured by a flop
-of its own clock before any logic beyond the handshake. The ports are listed in
+acknowledge register port on ``cfg_clk``, and test ports. Each stream and
+register-port output is driven by a flop, and each input is captured by a flop
+of its clock before any logic beyond the handshake. The ports are listed in
 the following table.
 
 ==============  ===  =====  ===========  =====================================================
@@ -106,9 +106,9 @@ Integration Notes, section 7).
 A pair is accepted only while the generator is idle and the channel's spectrum
 bank is free. Channel c uses spectrum bank c mod 2, which channel c - 2 frees
 after its last pass 2. Until then beat 1 of the pair is not taken, and the
-beats behind it wait. Every 128 sample beats of a channel make a half frame,
-and a partial last half is padded with zeros. The channel's output has exactly
-as many beats as its input.
+beats behind it wait. A channel's sample beats form half frames of 128 beats,
+and a partial last half is padded with zeros. The channel's output has as many
+beats as its input.
 
 2.4 Gate and output beats
 -------------------------
@@ -183,7 +183,7 @@ Bit  Name       Set when
 The 20 HIDDEN_W registers hold the 80 INT8 hidden weights W[w], w = 5i + k for
 hidden unit i (0 to 15) and feature k (0 to 4). Weight w is byte w mod 4 of
 register w div 4, and byte 0 is bits 7:0. The weights reset to 0, so the host
-must program them before the first descriptor pair after every core reset.
+must program them before the first descriptor pair after each core reset.
 
 4 Register port
 ===============
@@ -225,7 +225,7 @@ correct.
 | Held HIDDEN_W write and a waiting  | The write is performed first and applies to the waiting pair's   |
 | pair when the filter ends          | filter.                                                          |
 +------------------------------------+------------------------------------------------------------------+
-| HIDDEN_W write and a pair reaching | The order is free. A write applies to the filter of every pair   |
+| HIDDEN_W write and a pair reaching | The order is free. A write applies to the filters of all pairs   |
 | an idle generator together         | accepted after it is performed, so a host that waits for         |
 |                                    | ``cfg_ack`` before sending the pair gets the new weight.         |
 +------------------------------------+------------------------------------------------------------------+
@@ -249,8 +249,8 @@ correct.
 | Drain and pass 1 of the next       | The drain goes first. Pass 1 stalls before it writes into a slot |
 | transform on one bank slot         | that has not been drained.                                       |
 +------------------------------------+------------------------------------------------------------------+
-| Generator and frame passes         | They never share a spectrum bank. The filter transform reads the |
-|                                    | spare bank only after the generator has finished.                |
+| Generator and frame passes         | They do not share a spectrum bank. The filter transform reads    |
+|                                    | the spare bank only after the generator has finished.            |
 +------------------------------------+------------------------------------------------------------------+
 | Gate beat before its output beat   | It is taken into a small buffer, after which ``x2_tready`` stays |
 |                                    | low until output beats are formed.                               |
@@ -287,8 +287,8 @@ table.
 | Output beats                       | Beats taken before the reset stand. The rest of the interrupted  |
 |                                    | channels is lost.                                                |
 +------------------------------------+------------------------------------------------------------------+
-| Restart                            | The host restarts every stream, the input from D0 D1 S0 and the  |
-|                                    | gate stream from beat 0 of the first channel.                    |
+| Restart                            | The host restarts all three streams, the input from D0 D1 S0 and |
+|                                    | the gate stream from beat 0 of the first channel.                |
 +------------------------------------+------------------------------------------------------------------+
 | Register request not yet performed | Waits unacknowledged and is performed after release.             |
 +------------------------------------+------------------------------------------------------------------+

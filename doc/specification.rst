@@ -98,7 +98,7 @@ Total                                            56
 At each channel boundary the next filter's taps are transformed by two passes
 on the lanes (the filter transform of section 3.7), which adds
 2 x (1,024/LANES + 56) = 2,048/LANES + 112 cycles. The frame time is therefore
-measured within a channel, and the switch has its own figure. The testbench
+measured within a channel, and the switch is measured separately. The testbench
 prints the figures in the following table.
 
 ==================================  ===========================================  =================
@@ -191,7 +191,7 @@ as the pass-1 read passes it to the lanes.
 Zero and non-finite products give q = 0. The frame store keeps BF16 products,
 so the retained half is converted again with the exponent of each new frame.
 The conversion keeps the full 16-bit range (\|q\| <= 32,640) because pass-1
-inputs are real. Every radix-2 stage halves, so the complex magnitude of every
+inputs are real. Each radix-2 stage halves, so the complex magnitude of a
 pass-1 value stays within the input bound of 32,640, apart from rounding, and
 no component can overflow.
 
@@ -223,7 +223,7 @@ Step  Operation
 ====  ====================================================================
 
 Multiplying (a, b) by -j gives (b, sat16(-a)), and by +j gives (sat16(-b), a).
-Twiddle products are those of section 3.5. Every position of steps 4 and 8 is
+Twiddle products are those of section 3.5. All positions of steps 4 and 8 are
 multiplied, including exponent 0, whose twiddle is (32767, 0). Output position
 p holds X[bitrev5(p)] / 32, where bitrev5 reverses five bits. The inverse
 kernel uses +j and the inverse twiddles.
@@ -276,14 +276,14 @@ Q1.15 weight (c, d) as follows.
     re = sat16(RHE((a·c - b·d) / 2^15))
     im = sat16(RHE((a·d + b·c) / 2^15))
 
-Every multiplier saturates. The kept half is rows n1 = 16 to 31 of the pass-4
+All multipliers saturate. The kept half is rows n1 = 16 to 31 of the pass-4
 result, whose real part is output sample 32·(n1 - 16) + n2 of the new half.
 
 3.6 Block floating point
 ------------------------
 
 Each pass records M, the largest one's-complement magnitude (v < 0 ? ~v : v)
-of every real and imaginary component that it writes. Before passes 2, 3 and
+of the real and imaginary components that it writes. Before passes 2, 3 and
 4 the lanes shift their inputs by s = 13 - floor(log2 M), with M of the
 previous pass, or by s = 0 when M = 0. The range of s is -1 to 13. A left
 shift needs no rounding, and s = -1 is an arithmetic right shift by one,
@@ -313,7 +313,7 @@ pass 2 with no multiplier. The spectrum is stored as pass 2 writes it, and
 H(k1, k2) is element (k1, k2) of that result. From the largest magnitude MH of the
 stored bins the read shift is sH = 14 - floor(log2 MH), or 0 when MH = 0.
 
-The spectrum read path shifts every bin left by sH, so the lane multiplier sees
+The spectrum read path shifts each bin left by sH, so the lane multiplier sees
 full-range Q1.15 bins with one spectrum exponent.
 
 ::
@@ -332,10 +332,10 @@ less gives a zero of y's sign. The result is then multiplied by the x2 sample
 with the rules of section 3.1.
 
 A non-finite entry product is converted as zero, flags its half and sets
-ERROR bit 4 (NONFINITE). Every kept value of a frame with a flagged half,
-retained or new, is 0x7FC0 before gating, and the gating leaves it 0x7FC0. A
-non-finite product therefore turns the outputs of its own frame and of the
-next frame of its channel into 0x7FC0. An overflow in the gating product gives
+ERROR bit 4 (NONFINITE). All kept values of a frame with a flagged half,
+retained or new, are 0x7FC0 before gating, and the gating leaves it 0x7FC0. A
+non-finite product therefore turns the outputs of the frame that holds it and
+of the next frame of its channel into 0x7FC0. An overflow in the gating product gives
 a signed infinity without an error flag.
 
 3.9 Filter generator
@@ -358,8 +358,8 @@ window wt          w0 = 32767, wt+1 = RHE(wt · decay / 2^15)
 tap h[t]           sat16(RHE(u · wt / 2^26))
 =================  =========================================================
 
-The hidden weights W come from the registers HIDDEN_W and are shared by every
-channel. The projection weights P and the decay (Q1.15) come from the
+The hidden weights W come from the registers HIDDEN_W and are shared by all
+channels. The projection weights P and the decay (Q1.15) come from the
 channel's descriptor pair.
 
 3.10 Accuracy
@@ -421,7 +421,7 @@ its beats read as zero. Input writes wait while pass 1 reads the store.
 
 Element (i, j) of the 32 x 32 frame (row i, column j) is held in bank
 (i + j) mod 4, so lanes working on neighbouring rows or columns in lockstep
-use different banks in every cycle. Each 64-bit word holds two complex values
+use different banks in each cycle. Each 64-bit word holds two complex values
 (half 0 in bits 31:0), each with re in bits 15:0 and im in bits 31:16. The
 slot of an element depends on the map parity.
 
@@ -432,7 +432,7 @@ Parity  Slot             Word        Half
 1       8·j + (i div 4)  slot div 2  slot mod 2
 ======  ===============  ==========  ==========
 
-The parity flips for every transform, frame or filter. Because the bank
+The parity flips with each transform, frame or filter. Because the bank
 function is symmetric, pass 1 of the next transform writes element (k1, n2)
 into the slot that held element (n2, k1) of the previous one.
 
@@ -466,21 +466,21 @@ into an undrained slot.
 
 The following table gives the two clocks.
 
-===========  ========  =========  ===================  ============  ======================================
+===========  ========  =========  ===================  ============  =====================================
 Clock        ``func``  ``shift``  Uncertainty (setup,  Pin           Domain
                                   hold)
-===========  ========  =========  ===================  ============  ======================================
-``clk``      1.0 GHz   100 MHz    30 ps, 8 ps          south centre  every SRAM, the datapath, the register
+===========  ========  =========  ===================  ============  =====================================
+``clk``      1.0 GHz   100 MHz    30 ps, 8 ps          south centre  all SRAMs, the datapath, the register
                                                                      file, scan chains 0 to 7
 ``cfg_clk``  250 MHz   100 MHz    120 ps, 8 ps         north         register-port front end, scan chain 8
-===========  ========  =========  ===================  ============  ======================================
+===========  ========  =========  ===================  ============  =====================================
 
 ``cfg_clk`` is asynchronous to ``clk``. The register-port front end registers
 ``cfg_req``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` in ``cfg_clk``
 flops. The request and the acknowledge cross through two-flop synchronizers.
 The captured address, data and write flag cross as data qualified by the
 synchronized request, and the read data crosses back into ``cfg_clk`` flops
-qualified by the synchronized acknowledge. Every crossing path is bounded by
+qualified by the synchronized acknowledge. Each crossing path is bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 1.0 ns, with its hold check
 removed. Setup and hold are met at the slow corner (SS, 0.63 V, 100 C) with
 5 percent OCV, and hold also at the fast corner.
@@ -494,20 +494,20 @@ are used only through wrappers, and the gate wrapper holds
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
-Both are active low and asserted asynchronously. Each has its own reset
-synchronizer with asynchronous assertion and synchronous release, and every
-other flop has a synchronous reset, because no ASAP7 scan flop has an
+Both are active low and asserted asynchronously. Each passes a reset
+synchronizer with asynchronous assertion and synchronous release, and all
+other flops have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. ``rst_n`` also reaches the front end through a two-flop
 synchronizer. The handshake outputs ``in_tready``, ``x2_tready``,
-``out_tvalid`` and ``cfg_ack`` are ANDed with their own domain's synchronized
-reset, so they fall at once when it asserts. What each reset does alone is
+``out_tvalid`` and ``cfg_ack`` are ANDed with the synchronized reset of their
+domain, so they fall at once when it asserts. What each reset does alone is
 given in the Cagayan-LCE Interface, section 6.
 
 5.3 Modes
 ---------
 
 The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
-``shift`` both are 1, every clock gate is transparent through its test enable,
+``shift`` both are 1, all clock gates are transparent through their test enables,
 the reset synchronizer outputs are bypassed by ``test_mode``, and the SRAM
 enables are forced off. There are nine chains, eight on ``clk`` and one on
 ``cfg_clk``, so no chain crosses a clock and no lock-up latch is needed.
@@ -561,7 +561,7 @@ The floorplan follows the data flow from west to east, as sketched below.
      south        clk, rst_n, scan pins
 
 Each macro's place is given in the following table. The pins of all seven face
-the logic that uses them, and every macro is flush with a core edge or has at
+the logic that uses them, and each macro is flush with a core edge or has at
 least 10 um of channel on its pin side, with room there for hold buffers.
 
 ========================  ===================================================  =========
@@ -584,7 +584,7 @@ frame store reads and drain reads can be prefetched, so they carry a pipeline
 register on their longer way.
 
 Hold repair needs about five buffers on each of the 926 SRAM inputs, so buffer
-room is kept free at every macro's pin face. Placement growth from scan, clock
+room is kept free at each macro's pin face. Placement growth from scan, clock
 tree, hold and timing repair is budgeted at 20 to 25 percent of the
 synthesized cells.
 
@@ -640,7 +640,7 @@ wire parasitics. The SRAM clock pins are hung on the register tree after it is
 built. Insertion delay is aimed at 280 ps at the slow corner, against the
 350 ps limit. The 70 ps margin covers the macro clock pins added after the
 build and the 5 percent late derate (14 ps at 280 ps). The limit holds at
-every register and macro clock pin, because the neighbouring blocks exchange
+all register and macro clock pins, because the neighbouring blocks exchange
 streams flop to flop on trees balanced to the same latency.
 
 7 Targets

@@ -182,11 +182,13 @@ module lce_sequencer
 
   // Pass 1 writes column n into the slots of row n of the frame before, so a
   // column group may start only once the drain has read those rows. The check
-  // is made for the next group a line ahead, which keeps advance off any
-  // comparator.
+  // is made for the next group during the current one, and the last sample of
+  // a group arms the hold a cycle ahead, which keeps advance two gates from
+  // the flops that drive it.
   logic              drain_waiting;
   logic [5:0]        rows_ready;
   logic signed [6:0] rows_needed;
+  logic              armed;
 
   assign rows_ready  = drain_waiting ? 6'd0 : drained_rows;
   assign rows_needed = 7'(({2'b00, group} + 7'd2) << LANE_BITS) - 7'sd16;
@@ -198,7 +200,14 @@ module lce_sequencer
       permit <= rows_needed <= 7'sd0 || $signed({1'b0, rows_ready}) >= rows_needed;
   end
 
-  assign hold    = reading & pass == 2'd0 & position == 5'd31 & group != GROUP_W'(LAST_GROUP) & !permit;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed <= 1'b0;
+    else if (advance)
+      armed <= reading & pass == 2'd0 & position == 5'd30 & group != GROUP_W'(LAST_GROUP);
+  end
+
+  assign hold    = armed & !permit;
   assign advance = phase != IDLE & !hold;
 
   // --------------------------------------------------------------------------

@@ -7,9 +7,10 @@ BUILD   := $(ROOT)/build/unit_core
 LANES   ?= 2
 SEED    ?= 1
 PYTHON  ?= python3
-WORK    := $(BUILD)/lanes$(LANES)
+RTL     ?= $(ROOT)/rtl
+WORK    ?= $(BUILD)/lanes$(LANES)
 
-RTL_FILES := $(filter-out $(ROOT)/rtl/lce_pkg.sv, $(wildcard $(ROOT)/rtl/*.sv))
+RTL_FILES := $(filter-out $(RTL)/lce_pkg.sv, $(wildcard $(RTL)/*.sv))
 MODELS    := $(wildcard $(ROOT)/tb/macros/*.sv) ICGx1_ASAP7_75t_R.sv
 
 .PHONY: all vectors bench run stalls lint clean
@@ -21,7 +22,7 @@ all: run
 # ----------------------------------------------------------------------------
 
 # Other lane counts build from a copy of the package
-$(WORK)/lce_pkg.sv: $(ROOT)/rtl/lce_pkg.sv
+$(WORK)/lce_pkg.sv: $(RTL)/lce_pkg.sv
 	mkdir -p $(WORK)
 	sed 's/localparam int LANES *= *[0-9]*;/localparam int LANES       = $(LANES);/' $< > $@
 

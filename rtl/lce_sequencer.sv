@@ -83,7 +83,7 @@ module lce_sequencer
 );
 
   localparam int GROUP_W    = 5 - LANE_BITS;
-  localparam int STEP_W = 10 - LANE_BITS;
+  localparam int STEP_W     = 10 - LANE_BITS;
   localparam int LAST_GROUP = POINTS / LANES - 1;
 
   // Read issue to lane input, per source
@@ -91,7 +91,7 @@ module lce_sequencer
   localparam int TAP_LATENCY   = 3;
   localparam int STORE_LATENCY = 5;
 
-  // Spectrum read issue to the lane's weight port
+  // Spectrum read issue to the lanes' weight ports
   localparam int WEIGHT_LATENCY = 4;
   localparam int WEIGHT_LEAD    = LANE_KERNEL_LATENCY + BANK_LATENCY - WEIGHT_LATENCY;
 
@@ -99,9 +99,10 @@ module lce_sequencer
   localparam logic [1:0] MODE_TWIDDLE = 2'd1;
   localparam logic [1:0] MODE_WEIGHT  = 2'd2;
 
-  // Output exponent of a frame before the shifts: E - 141 + 4 * 5 + 15 - 10
+  // Output exponent of a frame before its shifts: E - 141 + 4 * 5 + 15 - 10
   localparam logic signed [9:0] FRAME_OFFSET  = -10'sd116;
-  // Spectrum exponent before the shifts: -15 + 2 * 5
+
+  // Spectrum exponent before its shifts: -15 + 2 * 5
   localparam logic signed [6:0] FILTER_OFFSET = -7'sd5;
 
   typedef enum logic [2:0] {
@@ -121,6 +122,12 @@ module lce_sequencer
     logic       ring;
   } half_t;
 
+  typedef struct packed {
+    logic       valid;
+    logic       first;
+    logic [4:0] line;
+  } band_t;
+
   // ==========================================================================
   // Transform and pass state
   // ==========================================================================
@@ -128,27 +135,38 @@ module lce_sequencer
   phase_t                phase;
   logic                  filter;
   logic [1:0]            pass;
-  logic [STEP_W-1:0] step;
+  logic [STEP_W-1:0]     step;
   logic [GROUP_W-1:0]    group;
   logic [4:0]            position;
   logic                  reading;
   logic                  read_last;
   logic                  result_last;
   logic                  last_pass;
+  logic                  finished;
   logic                  start_filter;
   logic                  start_frame;
-  logic                  hold;
-  logic                  permit;
+  logic                  start;
   logic                  turned;
   logic                  need_filter;
+  logic                  current_bank;
+  logic [1:0]            taps_ready;
+  logic [1:0]            queued;
+  half_t                 head;
 
   assign group    = step[STEP_W-1:5];
   assign position = step[4:0];
   assign reading  = phase == READ;
+  assign finished = phase == DONE;
 
   assign read_last   = step == '1;
   assign result_last = result_sequence == '1;
   assign last_pass   = filter ? pass == 2'd1 : pass == 2'd3;
+
+  // A transform starts from idle or as the one before finishes, and a filter
+  // transform is always followed by a frame.
+  assign start_filter = (phase == IDLE | finished & !filter) & need_filter & taps_ready[filter_bank];
+  assign start_frame  = (phase == IDLE | finished) & !(need_filter & !(finished & filter)) & queued[0];
+  assign start        = start_filter | start_frame;
 
   // Pass settings
   assign source_store = !filter & pass == 2'd0;
@@ -176,60 +194,23 @@ module lce_sequencer
   assign store_read    = reading & source_store;
   assign tap_read      = reading & source_taps;
 
-  // --------------------------------------------------------------------------
-  // Drain hold
-  // --------------------------------------------------------------------------
-
-  // Pass 1 writes column n into the slots of row n of the frame before, so a
-  // column group may start only once the drain has read those rows. The check
-  // is made for the next group during the current one, and the last sample of
-  // a group arms the hold a cycle ahead, which keeps advance two gates from
-  // the flops that drive it.
-  logic              drain_waiting;
-  logic [5:0]        rows_ready;
-  logic signed [6:0] rows_needed;
-  logic              armed;
-
-  assign rows_ready  = drain_waiting ? 6'd0 : drained_rows;
-  assign rows_needed = 7'(({2'b00, group} + 7'd2) << LANE_BITS) - 7'sd16;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      permit <= 1'b0;
-    else
-      permit <= rows_needed <= 7'sd0 || $signed({1'b0, rows_ready}) >= rows_needed;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      armed <= 1'b0;
-    else if (advance)
-      armed <= reading & pass == 2'd0 & position == 5'd30 & group != GROUP_W'(LAST_GROUP);
-  end
-
-  assign hold    = armed & !permit;
-  assign advance = phase != IDLE & !hold;
-
-  // --------------------------------------------------------------------------
-  // Phases
-  // --------------------------------------------------------------------------
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase    <= IDLE;
-      filter   <= 1'b0;
-      pass     <= 2'd0;
-      step <= '0;
-      parity   <= 1'b0;
+      phase  <= IDLE;
+      filter <= 1'b0;
+      pass   <= 2'd0;
+      step   <= '0;
+      parity <= 1'b0;
     end else begin
       case (phase)
-        IDLE: begin
-          step <= '0;
-          pass     <= 2'd0;
-          if (start_filter | start_frame) begin
+        IDLE, DONE: begin
+          pass <= 2'd0;
+          if (start) begin
             phase  <= READ;
             filter <= start_filter;
             parity <= !parity;
+          end else begin
+            phase <= IDLE;
           end
         end
         READ: begin
@@ -262,7 +243,7 @@ module lce_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_sequence <= '0;
-    else if (phase == IDLE | phase == TURN)
+    else if (phase == TURN | start)
       result_sequence <= '0;
     else if (result_valid & advance)
       result_sequence <= result_sequence + 1'b1;
@@ -274,21 +255,49 @@ module lce_sequencer
       peak_clear <= 1'b0;
     end else begin
       turned     <= phase == TURN & !last_pass;
-      peak_clear <= (phase == IDLE & (start_filter | start_frame)) | (phase == TURN & !last_pass);
+      peak_clear <= start | (phase == TURN & !last_pass);
     end
   end
+
+  // ==========================================================================
+  // Drain hold
+  // ==========================================================================
+
+  // Pass 1 writes column n into the slots of row n of the frame before, so a
+  // column group may start only once the drain has read those rows. The check
+  // is made for the next group during the current one, and the last sample of
+  // a group arms the hold a cycle ahead, which keeps advance two gates from
+  // the flops that drive it.
+  logic              drain_waiting;
+  logic [5:0]        rows_ready;
+  logic signed [6:0] rows_needed;
+  logic              permit;
+  logic              armed;
+
+  assign rows_ready  = drain_waiting ? 6'd0 : drained_rows;
+  assign rows_needed = 7'(({2'b00, group} + 7'd2) << LANE_BITS) - 7'sd16;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      permit <= 1'b0;
+    else
+      permit <= rows_needed <= 7'sd0 || $signed({1'b0, rows_ready}) >= rows_needed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed <= 1'b0;
+    else if (advance)
+      armed <= reading & pass == 2'd0 & position == 5'd30 & group != GROUP_W'(LAST_GROUP);
+  end
+
+  assign advance = phase != IDLE & !(armed & !permit);
 
   // ==========================================================================
   // Lane side band
   // ==========================================================================
 
   // The side band follows stage A by the latency of the pass's source
-  typedef struct packed {
-    logic       valid;
-    logic       first;
-    logic [4:0] line;
-  } band_t;
-
   band_t issue;
   band_t band [STORE_LATENCY];
   band_t lane_band;
@@ -325,10 +334,16 @@ module lce_sequencer
   // Normalizing shifts and exponents
   // ==========================================================================
 
-  logic [14:0] peak_any;
-  logic [3:0]  peak_top;
-  logic [3:0]  target;
+  logic [14:0]       peak_any;
+  logic [3:0]        peak_top;
+  logic [3:0]        target;
+  logic [1:0][3:0]   spectrum_shift;
+  logic [1:0][6:0]   spectrum_exponent;
+  logic signed [9:0] exponent;
+  logic signed [6:0] filter_exponent;
+  logic              frame_begin;
 
+  // The highest set bit of any lane's peak is that of the largest peak
   always_comb begin
     peak_any = '0;
     for (int lane = 0; lane < LANES; lane++)
@@ -348,30 +363,17 @@ module lce_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_shift <= 5'sd0;
-    else if (phase == IDLE)
+    else if (start)
       lane_shift <= 5'sd0;
     else if (phase == TURN)
       lane_shift <= peak_any == '0 ? 5'sd0 : $signed({1'b0, target} - {1'b0, peak_top});
   end
 
-  // --------------------------------------------------------------------------
-  // Frame exponent
-  // --------------------------------------------------------------------------
-
-  logic [1:0]              spectrum_free;
-  logic [1:0]              taps_ready;
-  logic [1:0][3:0]         spectrum_shift;
-  logic [1:0][6:0]         spectrum_exponent;
-  logic signed [9:0]       exponent;
-  logic signed [6:0]       filter_exponent;
-  logic                    frame_begin;
-  logic                    current_bank;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       frame_begin <= 1'b0;
     else
-      frame_begin <= phase == IDLE & start_frame;
+      frame_begin <= start_frame;
   end
 
   always_ff @(posedge clk) begin
@@ -387,25 +389,20 @@ module lce_sequencer
   end
 
   // ==========================================================================
-  // Half records and frame store ring
+  // Half records
   // ==========================================================================
 
-  half_t       queue [2];
-  logic [1:0]  queued;
-  logic        push;
-  logic        pop;
-  half_t       arriving;
-  half_t       head;
-  logic [7:0]  frame_beats;
-  logic        frame_first;
-  logic        frame_last;
-  logic        frame_ring;
-  logic [7:0]  retained_exponent;
-  logic        retained_flagged;
-  logic        write_ring;
-  logic [1:0]  ring_busy;
-  logic        store_release;
-  logic        drain_flagged_next;
+  half_t      queue [2];
+  half_t      arriving;
+  logic       push;
+  logic       pop;
+  logic [7:0] frame_beats;
+  logic       frame_first;
+  logic       frame_last;
+  logic       frame_ring;
+  logic [7:0] retained_exponent;
+  logic       retained_flagged;
+  logic       frame_flagged;
 
   assign arriving.max_exponent = half_max_exponent;
   assign arriving.flagged      = half_flagged;
@@ -416,9 +413,9 @@ module lce_sequencer
 
   assign head = queue[0];
   assign push = half_done;
-  assign pop  = phase == IDLE & start_frame;
+  assign pop  = start_frame;
 
-  // Two entries: the frame unit runs at most one half ahead of a waiting frame
+  // Two entries, since the frame unit runs at most one half ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued <= 2'b00;
@@ -440,7 +437,7 @@ module lce_sequencer
       queue[1] <= arriving;
   end
 
-  // Frame being transformed and the summary of its retained half
+  // Frame in transform, and the summary of its retained half
   always_ff @(posedge clk) begin
     if (pop) begin
       frame_beats       <= head.beats;
@@ -449,16 +446,24 @@ module lce_sequencer
       frame_ring        <= head.ring;
       retained_exponent <= head.max_exponent;
       retained_flagged  <= head.flagged;
+      frame_flagged     <= head.flagged | (!head.first & retained_flagged);
       if (head.first | head.max_exponent > retained_exponent)
         frame_exponent <= head.max_exponent;
       else
         frame_exponent <= retained_exponent;
-      drain_flagged_next <= head.flagged | (!head.first & retained_flagged);
     end
   end
 
-  // The ring half next written by the frame unit is free once no frame still
-  // reads it: its new half has been read as a retained half, or ended a channel.
+  // --------------------------------------------------------------------------
+  // Frame store ring
+  // --------------------------------------------------------------------------
+
+  // A ring half is free once no frame reads it any more: after pass 1 of the
+  // frame that retains it, or of its own frame if it ended a channel.
+  logic       write_ring;
+  logic [1:0] ring_busy;
+  logic       store_release;
+
   assign store_release = source_store & phase == FLUSH & store_busy;
 
   always_ff @(posedge clk) begin
@@ -479,18 +484,15 @@ module lce_sequencer
 
   assign half_free = !ring_busy[write_ring];
 
+  // The frame unit holds its writes while pass 1 owns the store
   always_ff @(posedge clk) begin
     if (!rst_n)
       store_busy <= 1'b0;
-    else if (phase == IDLE & start_frame)
+    else if (start_frame)
       store_busy <= 1'b1;
     else if (store_release)
       store_busy <= 1'b0;
   end
-
-  // --------------------------------------------------------------------------
-  // Frame store addresses
-  // --------------------------------------------------------------------------
 
   // Rows 0..15 come from the retained half, rows 16..31 from the new half
   logic [6:0] store_beat;
@@ -503,7 +505,9 @@ module lce_sequencer
   // Channels and spectrum banks
   // ==========================================================================
 
-  logic accept_bank;
+  logic       accept_bank;
+  logic [1:0] spectrum_free;
+  logic [1:0] channels;
 
   // The generator raises busy the cycle after its start
   always_ff @(posedge clk) begin
@@ -520,11 +524,8 @@ module lce_sequencer
     end
   end
 
-  assign start_filter = need_filter & taps_ready[filter_bank];
-  assign start_frame  = !need_filter & queued[0];
-
-  // A channel's bank is free for the pair after next once its last frame has
-  // finished pass 2, which is the last read of its bins.
+  // A channel's bank is free for the pair after next once the channel's last
+  // frame has finished pass 2, the last read of its bins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spectrum_free <= 2'b11;
@@ -540,14 +541,14 @@ module lce_sequencer
           spectrum_free[bank] <= 1'b1;
         if (generator_done & generator_bank == 1'(bank))
           taps_ready[bank] <= 1'b1;
-        else if (phase == IDLE & start_filter & filter_bank == 1'(bank))
+        else if (start_filter & filter_bank == 1'(bank))
           taps_ready[bank] <= 1'b0;
       end
-      if (phase == IDLE & start_frame & head.last)
+      if (start_frame & head.last)
         need_filter <= 1'b1;
-      else if (phase == DONE & filter)
+      else if (finished & filter)
         need_filter <= 1'b0;
-      if (phase == DONE & filter) begin
+      if (finished & filter) begin
         filter_bank  <= !filter_bank;
         current_bank <= filter_bank;
       end
@@ -555,7 +556,7 @@ module lce_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (phase == DONE & filter) begin
+    if (finished & filter) begin
       spectrum_shift[filter_bank]    <= 4'(lane_shift);
       spectrum_exponent[filter_bank] <= filter_exponent - 7'(lane_shift);
     end
@@ -566,23 +567,21 @@ module lce_sequencer
   assign filter_ready  = |taps_ready;
 
   // Channels from their filter transform to their last output beat
-  logic [1:0] channels;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       channels <= 2'd0;
     else
-      channels <= channels + 2'(phase == IDLE & start_filter) - 2'(channel_done);
+      channels <= channels + 2'(start_filter) - 2'(channel_done);
   end
 
   assign channel_active = channels != 2'd0;
 
   // --------------------------------------------------------------------------
-  // Spectrum reads of pass 2
+  // Bin reads of pass 2
   // --------------------------------------------------------------------------
 
-  // Bin m must reach the lanes' weight ports LANE_KERNEL_LATENCY advancing
-  // cycles after sample m reached their inputs.
+  // Bin m reaches the lanes' weight ports LANE_KERNEL_LATENCY advancing cycles
+  // after sample m reaches their inputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_read     <= 1'b0;
@@ -604,11 +603,11 @@ module lce_sequencer
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (phase == DONE & !filter) begin
+    if (finished & !filter) begin
       drain_exponent <= exponent;
       drain_beats    <= frame_last ? frame_beats : 8'd128;
       drain_last     <= frame_last;
-      drain_flagged  <= drain_flagged_next;
+      drain_flagged  <= frame_flagged;
       drain_parity   <= parity;
     end
   end
@@ -619,7 +618,7 @@ module lce_sequencer
       drain_start   <= 1'b0;
     end else begin
       drain_start <= drain_waiting & !drain_busy & !drain_start;
-      if (phase == DONE & !filter)
+      if (finished & !filter)
         drain_waiting <= 1'b1;
       else if (drain_start)
         drain_waiting <= 1'b0;

@@ -95,8 +95,8 @@ module lce_network
   // Address registers
   // --------------------------------------------------------------------------
 
-  // Lane reads hold with the pass pipeline; drain reads never overlap them
-  // and run every cycle.
+  // Lane reads hold with the pass pipeline. Drain reads run every cycle and
+  // never overlap them.
   logic [BANKS-1:0]            lane_pending;
   logic                        drain_pending;
   logic [BANKS-1:0]            half_select;

@@ -75,7 +75,7 @@ module lce_spectrum_path
   // Read requests, stage A
   // ==========================================================================
 
-  // Tap n = 32 * row + column of a filter lies in word n / 8; rows 16..31
+  // Tap n = 32 * row + column of a filter lies in word n / 8. Rows 16..31
   // are zero and are not read.
   logic [9:0]                         weight_slot;
   logic                               fetch;

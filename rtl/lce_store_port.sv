@@ -31,6 +31,8 @@ module lce_store_port
   input  logic [63:0]                           read_data
 );
 
+  localparam int CONVERT_LATENCY = 2;
+
   // ==========================================================================
   // Port register
   // ==========================================================================
@@ -72,8 +74,6 @@ module lce_store_port
   // ==========================================================================
   // Read data and conversion
   // ==========================================================================
-
-  localparam int CONVERT_LATENCY = 2;
 
   logic        port_zero;
   logic        output_zero;

@@ -7,6 +7,7 @@ module lce_regfile
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Register port front end
   input  logic                  request,
@@ -62,6 +63,10 @@ module lce_regfile
   logic                                        mapped;
   logic [4:0]                                  hidden_index;
   logic [HIDDEN_REGISTERS-1:0][CFG_DATA_W-1:0] hidden_registers;
+  logic [HIDDEN_REGISTERS-1:0]                 hidden_enable;
+  logic [HIDDEN_REGISTERS-1:0]                 hidden_clock;
+  logic [CFG_DATA_W-1:0]                       hidden_next;
+  logic                                        hidden_write;
   logic [ERROR_BITS-1:0]                       error_flags;
   logic [ERROR_BITS-1:0]                       error_set;
   logic [ERROR_BITS-1:0]                       error_clear;
@@ -131,18 +136,33 @@ module lce_regfile
   // Registers
   // ==========================================================================
 
-  // Hidden weights
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hidden_registers <= '0;
-    end else if (perform & access_write & hidden_hit) begin
-      hidden_registers[hidden_index] <= access_data;
+  // Hidden weights, one clock gate per register. The gates also open during
+  // reset, because the registers are cleared through their data inputs.
+  assign hidden_write = perform & access_write & hidden_hit;
+  assign hidden_next  = rst_n ? access_data : '0;
+
+  for (genvar index = 0; index < HIDDEN_REGISTERS; index++) begin : hidden
+    assign hidden_enable[index] = (hidden_write & (hidden_index == 5'(index))) | ~rst_n;
+
+    lce_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (hidden_enable[index]),
+      .test_en   (scan_en),
+      .gated_clk (hidden_clock[index])
+    );
+
+    logic [CFG_DATA_W-1:0] register_value;
+
+    always_ff @(posedge hidden_clock[index]) begin
+      register_value <= hidden_next;
     end
+
+    assign hidden_registers[index] = register_value;
   end
 
   assign hidden_weights = hidden_registers;
 
-  // Sticky errors; an event in the cycle of its clear keeps the flag set
+  // Sticky errors. An event in the cycle of its clear keeps the flag set.
   assign error_set   = {perform & ~mapped, error_event};
   assign error_clear = (perform & access_write & error_hit) ? access_data[ERROR_BITS-1:0] : '0;
 

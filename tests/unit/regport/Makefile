@@ -14,9 +14,9 @@ ARGS_late_a   := +cfg_phase_ps=1414 +request_delay_ps=1990 +acknowledge_delay_ps
                  +data_delay_ps=1000 +core_reset_delay_ps=4990
 ARGS_late_b   := +cfg_phase_ps=3732 +acknowledge_delay_ps=4990 +data_delay_ps=1000
 
-RTL := $(addprefix $(RTL_DIR)/,lce_pkg.sv lce_sync.sv lce_reset_sync.sv \
+RTL := $(addprefix $(RTL_DIR)/,lce_pkg.sv lce_sync.sv lce_reset_sync.sv lce_clock_gate.sv \
                                 lce_regport_front.sv lce_regfile.sv)
-TB  := $(CURDIR)/lce_regport_tb.sv
+TB  := $(CURDIR)/ICGx1_ASAP7_75t_R.sv $(CURDIR)/lce_regport_tb.sv
 
 # The bench runs for about a second, so an unoptimized build is quicker
 VERILATOR_FLAGS := --binary --timing --sched-zero-delay -j 4 --timescale 1ns/1ps \
@@ -26,7 +26,6 @@ VERILATOR_FLAGS := --binary --timing --sched-zero-delay -j 4 --timescale 1ns/1ps
 # prints itself begin with a dash.
 check_log = grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
             && echo "passed: $(1)" || { tail -n 25 $(1); echo "failed: $(1)"; exit 1; }
-run_bench = $(1) > $(2) 2>&1; $(call check_log,$(2))
 
 .PHONY: all verilator icarus lint
 
@@ -40,13 +39,15 @@ verilator:
 	@mkdir -p $(BUILD)/verilator
 	verilator $(VERILATOR_FLAGS) --top-module lce_regport_tb \
 	  -Mdir $(BUILD)/verilator -o lce_regport_tb $(RTL) $(TB) > $(BUILD)/verilator/build.log
-	@$(foreach run,$(RUNS),$(call run_bench,$(BUILD)/verilator/lce_regport_tb +verilator+quiet \
-	  $(ARGS_$(run)),$(BUILD)/verilator_$(run).log);)
+	@$(foreach run,$(RUNS),$(BUILD)/verilator/lce_regport_tb +verilator+quiet $(ARGS_$(run)) \
+	  > $(BUILD)/verilator_$(run).log 2>&1 &) wait
+	@$(foreach run,$(RUNS),$(call check_log,$(BUILD)/verilator_$(run).log);)
 
 icarus:
 	@mkdir -p $(BUILD)/icarus
 	iverilog -g2012 -s lce_regport_tb -o $(BUILD)/icarus/lce_regport_tb.vvp $(RTL) $(TB)
-	@$(call run_bench,vvp -n $(BUILD)/icarus/lce_regport_tb.vvp $(ARGS_late_a),$(BUILD)/icarus_late_a.log)
+	@vvp -n $(BUILD)/icarus/lce_regport_tb.vvp $(ARGS_late_a) > $(BUILD)/icarus_late_a.log 2>&1; \
+	$(call check_log,$(BUILD)/icarus_late_a.log)
 
 # ----------------------------------------------------------------------------
 # Lint of the register port, synchronizer, clock gate and SRAM wrappers
@@ -54,14 +55,12 @@ icarus:
 
 LINT_TOPS  := lce_sync lce_reset_sync lce_clock_gate lce_sram_frame lce_sram_bank \
               lce_sram_spectrum lce_regport_front lce_regfile
-LINT_FILES := $(RTL) $(addprefix $(RTL_DIR)/,lce_clock_gate.sv lce_sram_frame.sv \
-              lce_sram_bank.sv lce_sram_spectrum.sv) $(wildcard $(ROOT)/tb/macros/*.sv)
+LINT_FILES := $(RTL) $(addprefix $(RTL_DIR)/,lce_sram_frame.sv lce_sram_bank.sv \
+              lce_sram_spectrum.sv) $(wildcard $(ROOT)/tb/macros/*.sv) $(CURDIR)/ICGx1_ASAP7_75t_R.sv
 
-# The package holds constants for every unit, so most are unused in any one.
-# The clock gate cell gets an empty shell with its pins.
+# The package holds constants for every unit, so most are unused in any one
 lint:
 	@mkdir -p $(BUILD)/lint
 	@printf '`verilator_config\nlint_off -rule UNUSEDPARAM -file "*/lce_pkg.sv"\n' > $(BUILD)/lint/waivers.vlt
-	@printf 'module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > $(BUILD)/lint/ICGx1_ASAP7_75t_R.sv
 	@$(foreach top,$(LINT_TOPS),echo "lint: $(top)" && verilator --lint-only --quiet-stats -Wall --top-module $(top) \
-	  $(BUILD)/lint/waivers.vlt $(LINT_FILES) $(BUILD)/lint/ICGx1_ASAP7_75t_R.sv &&) true
+	  $(BUILD)/lint/waivers.vlt $(LINT_FILES) &&) true

@@ -124,6 +124,7 @@ module lce_regport_tb;
   lce_regfile u_regfile (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (1'b0),
     .request         (request_late),
     .command_write   (command_write_late),
     .command_address (command_address_late),

@@ -17,6 +17,7 @@ module lce_frame_unit (
   output logic [127:0] desc_projection,
   output logic [15:0]  desc_decay,
   output logic [9:0]   desc_count,
+  input  logic         desc_ready,
   input  logic         desc_accept,
 
   output logic         fs_write,
@@ -51,6 +52,7 @@ module lce_frame_unit (
   logic         head_user;
   logic         head_last;
   logic [127:0] head_data;
+  logic         input_hold;
 
   lce_skid_buffer #(
     .WIDTH (130)
@@ -60,6 +62,7 @@ module lce_frame_unit (
     .in_data   ({in_tuser, in_tlast, in_tdata}),
     .in_valid  (in_tvalid),
     .in_ready  (in_tready),
+    .hold      (input_hold),
     .out_data  (head),
     .out_valid (head_valid),
     .out_ready (head_take)
@@ -85,8 +88,6 @@ module lce_frame_unit (
   assign first_taken  = head_valid & head_user & !second_beat;
   assign accepted     = desc_valid & desc_accept;
 
-  // Beat 1 stays in the input register until the pair is accepted, which
-  // holds back the samples behind it.
   assign head_take = head_user ? !second_beat | desc_accept : advance;
 
   assign desc_valid = head_valid & head_user & second_beat;
@@ -118,6 +119,41 @@ module lce_frame_unit (
       err_taps      <= accepted & taps_invalid;
       err_reserved  <= accepted & head_data[127:26] != 102'd0;
       err_desc_last <= (first_taken | accepted) & head_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat 1 admission
+  // --------------------------------------------------------------------------
+
+  logic       input_push;
+  logic       pair_open;
+  logic       pair_open_next;
+  logic       awaiting;
+  logic       awaiting_next;
+  logic [1:0] accept_settle;
+  logic       admit;
+
+  // Beat 1 of a pair is taken only while desc_ready says the pair would be
+  // accepted. in_tuser joins in_tvalid in this handshake logic, because
+  // in_tready must already be low in the cycle after beat 0. desc_ready is
+  // ignored until two cycles after an acceptance, while it may still show
+  // the generator idle, and while an earlier beat 1 waits for acceptance.
+  assign input_push     = in_tvalid & in_tready;
+  assign pair_open_next = pair_open ^ (input_push & in_tuser);
+  assign awaiting_next  = !accepted & (awaiting | (input_push & in_tuser & pair_open));
+  assign admit          = desc_ready & !accepted & accept_settle == 2'b00 & !awaiting_next;
+  assign input_hold     = pair_open_next & !admit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_open     <= 1'b0;
+      awaiting      <= 1'b0;
+      accept_settle <= 2'b00;
+    end else begin
+      pair_open     <= pair_open_next;
+      awaiting      <= awaiting_next;
+      accept_settle <= {accept_settle[0], accepted};
     end
   end
 

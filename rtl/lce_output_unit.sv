@@ -251,6 +251,7 @@ module lce_output_unit (
     .in_data   ({x2_tlast, x2_tdata}),
     .in_valid  (x2_tvalid),
     .in_ready  (x2_tready),
+    .hold      (1'b0),
     .out_data  (gate_head),
     .out_valid (gate_valid),
     .out_ready (gate_take)
@@ -287,6 +288,7 @@ module lce_output_unit (
     .in_data   ({product_tag.frame_end, product_tag.channel_end, gated}),
     .in_valid  (product_tag.valid & gate_ready),
     .in_ready  (output_room),
+    .hold      (1'b0),
     .out_data  ({sent_frame_end, out_tlast, out_tdata}),
     .out_valid (out_tvalid),
     .out_ready (out_tready)

@@ -10,6 +10,7 @@ module lce_skid_buffer #(
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_valid,
   output logic             in_ready,
+  input  logic             hold,
   output logic [WIDTH-1:0] out_data,
   output logic             out_valid,
   input  logic             out_ready
@@ -25,7 +26,7 @@ module lce_skid_buffer #(
   assign pop       = out_valid & out_ready;
   assign head_load = !out_valid | pop;
 
-  // Control
+  // Control, with hold closing the input for the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid   <= 1'b0;
@@ -34,10 +35,10 @@ module lce_skid_buffer #(
     end else if (head_load) begin
       out_valid   <= spare_valid | push;
       spare_valid <= 1'b0;
-      in_ready    <= 1'b1;
+      in_ready    <= !hold;
     end else begin
       spare_valid <= spare_valid | push;
-      in_ready    <= !(spare_valid | push);
+      in_ready    <= !(spare_valid | push) & !hold;
     end
   end
 

@@ -17,6 +17,7 @@ module tb_frame_unit;
   logic [127:0] desc_projection;
   logic [15:0]  desc_decay;
   logic [9:0]   desc_count;
+  logic         desc_ready;
   logic         desc_accept;
 
   logic         fs_write;
@@ -53,6 +54,7 @@ module tb_frame_unit;
     .desc_projection   (desc_projection),
     .desc_decay        (desc_decay),
     .desc_count        (desc_count),
+    .desc_ready        (desc_ready),
     .desc_accept       (desc_accept),
     .fs_write          (fs_write),
     .fs_write_address  (fs_write_address),
@@ -151,6 +153,10 @@ module tb_frame_unit;
   int          desc_last_count;
   int          nonfinite_count;
   int          accept_wait;
+  int          generator_left;
+  bit          generator_idle;
+  bit          second_pushed;
+  int          pairs_waiting;
   int          busy_left;
   int          blocked_left;
   int          last_half_done;
@@ -175,6 +181,10 @@ module tb_frame_unit;
     desc_last_count    = 0;
     nonfinite_count    = 0;
     accept_wait        = -1;
+    generator_left     = 0;
+    generator_idle     = 1'b1;
+    second_pushed      = 1'b0;
+    pairs_waiting      = 0;
     busy_left          = 0;
     blocked_left       = 0;
     last_half_done     = -100;
@@ -189,14 +199,23 @@ module tb_frame_unit;
     cycle <= cycle + 1;
     if (!rst_n) begin
       in_tvalid   <= 1'b0;
+      desc_ready  <= 1'b1;
       desc_accept <= 1'b0;
       store_busy  <= 1'b0;
       half_free   <= 1'b1;
     end else begin
 
-      // Input stream: valid is held until the beat is taken
+      // Input stream: valid is held until the beat is taken. Beat 1 of a
+      // pair may be taken only while the pair would be accepted.
       if (in_tvalid && in_tready) begin
-        if (!in_tuser) begin
+        if (in_tuser) begin
+          if (second_pushed) begin
+            if (!generator_idle || pairs_waiting != 0)
+              fail("beat 1 of a pair taken while the pair could not be accepted");
+            pairs_waiting++;
+          end
+          second_pushed = !second_pushed;
+        end else begin
           sample_beats++;
           if (first_sample_cycle < 0)
             first_sample_cycle = cycle;
@@ -227,6 +246,9 @@ module tb_frame_unit;
           expected_errors = descriptors[desc_index][1:0];
           desc_index++;
         end
+        pairs_waiting--;
+        generator_idle = 1'b0;
+        generator_left = stalls ? $urandom_range(0, 300) : 0;
       end
       if (check_errors) begin
         if ({err_taps, err_reserved} !== expected_errors)
@@ -235,8 +257,18 @@ module tb_frame_unit;
         fail("descriptor error pulse without an acceptance");
       end
       check_errors = desc_accept && desc_valid;
+
+      // Generator busy after an acceptance, seen a cycle late on desc_ready
+      desc_ready <= generator_idle;
+      if (!generator_idle) begin
+        if (generator_left == 0)
+          generator_idle = 1'b1;
+        else
+          generator_left--;
+      end
+
       desc_accept <= 1'b0;
-      if (desc_valid && !desc_accept) begin
+      if (desc_valid && !desc_accept && generator_idle) begin
         if (accept_wait < 0)
           accept_wait = stalls ? $urandom_range(0, 30) : 0;
         if (accept_wait == 0) begin

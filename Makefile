@@ -1,0 +1,108 @@
+# ============================================================================
+# Makefile  Build entry points for Cagayan-LCE
+# ============================================================================
+
+.DEFAULT_GOAL := place
+
+SHELL      := /bin/bash
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+# Experiments use another RTL folder and work area, for example
+#   make place LCE_RTL_DIR=build/flow_try/rtl FLOW_DIR=build/flow_try/work
+FLOW_DIR    ?= build/flow
+LCE_RTL_DIR ?= rtl
+NUM_CORES   := 4
+
+RESULTS := $(FLOW_DIR)/results/asap7/lce/base
+STAMPS  := $(FLOW_DIR)/stamps
+
+# Yosys may map only flops that have a scan twin. The platform's own list
+# is repeated here because a command-line value replaces it.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+NO_SCAN_TWIN      := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+DONT_USE_CELLS    := $(PLATFORM_DONT_USE) $(NO_SCAN_TWIN)
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(abspath $(FLOW_DIR)) \
+        LCE_RTL_DIR=$(abspath $(LCE_RTL_DIR)) \
+        NUM_CORES=$(NUM_CORES) \
+        DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+RTL_FILES  = $(sort $(wildcard $(LCE_RTL_DIR)/*.sv))
+FLOW_FILES = flow/config.mk flow/layer_rc.tcl
+SDC_FILES  = constraints/lce_func.sdc
+
+SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_FILES)
+FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_FILES) $(SDC_FILES) \
+                   flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES)
+
+# A stage runs again only when the hash of its inputs and settings moves.
+# The .want file is rewritten only when its content changes, so its date
+# stays put while nothing changes, whatever the dates of the inputs.
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@{ echo '$(DONT_USE_CELLS) $(NUM_CORES) $(abspath $(LCE_RTL_DIR))'; sha256sum $(1); } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: synth floorplan place FORCE
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+
+$(STAMPS)/synth.want: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.want
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $< $@
+
+$(STAMPS)/floorplan.want: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+
+# The SDC is copied in afresh so that a constraint change needs no synthesis
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.want
+	$(ORFS) clean_floorplan
+	cp $(SDC_FILES) $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $< $@
+
+$(STAMPS)/place.want: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+
+$(STAMPS)/place.done: $(STAMPS)/place.want
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	cp $< $@
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-floorplan
+
+check-floorplan: $(STAMPS)/place.done
+	$(PYTHON_EXE) scripts/check_floorplan.py \
+	    --floorplan $(RESULTS)/2_floorplan.odb \
+	    --placed $(RESULTS)/3_place.odb \
+	    --config flow/config.mk
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+.PHONY: clean
+
+clean:
+	rm -rf $(FLOW_DIR)

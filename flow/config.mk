@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  ORFS settings for lce on ASAP7
+# ============================================================================
+
+export LCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = lce
+export DESIGN_NICKNAME = lce
+
+export LCE_RTL_DIR   ?= $(LCE_ROOT)/rtl
+export VERILOG_FILES ?= $(wildcard $(LCE_RTL_DIR)/*_pkg.sv) \
+                        $(filter-out %_pkg.sv,$(sort $(wildcard $(LCE_RTL_DIR)/*.sv)))
+
+# Read again after the tree by the post-CTS hook, when SDC_FILE is unset
+export LCE_SDC  = $(LCE_ROOT)/constraints/lce_func.sdc
+export SDC_FILE = $(LCE_SDC)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(LCE_ROOT)/flow/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ASAP7_USE_VT           = LVT RVT SLVT
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# ORFS needs a starting outline. flow/floorplan.tcl replaces it with the
+# one derived from the netlist after the scan flops are swapped in.
+export CORE_UTILIZATION  = 48
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN       = 2.16
+
+export LCE_UTILIZATION   = 0.48
+export LCE_ASPECT        = 1.4
+export LCE_NETWORK_BAND  = 50
+export LCE_SPECTRUM_EDGE = 20
+
+export PRE_FLOORPLAN_TCL  = $(LCE_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LCE_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS     = $(LCE_ROOT)/flow/pins.tcl
+
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL           = $(LCE_ROOT)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl

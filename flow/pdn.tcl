@@ -1,0 +1,48 @@
+# ============================================================================
+# pdn.tcl  Power grid with an M8 and M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.4
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The default via arrays of the stack break the V6 spacing rule, and those
+# between M8 and M9 break the GDS wire check, so both get a wider pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+
+# The SRAM supply pins are M4 bars across the whole macro. Denser M5
+# straps over each macro pick them up and reach the M8 mesh above.
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} \
+    -halo {1.0 1.0 1.0 1.0}
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -226,10 +226,10 @@ def gates(rng, count):
 
 def plain_channel(rng, label, weights, count, beats, decay=32600, scale=1.0):
     samples = 4 * beats
-    return Channel(label, model.Descriptor(random_projection(rng), decay,
-                                           count),
-                   white(rng, samples, scale), uniform(rng, samples, 0.25, 4.0),
-                   gates(rng, samples), weights)
+    descriptor = model.Descriptor(random_projection(rng), decay, count)
+    return Channel(label, descriptor, white(rng, samples, scale),
+                   uniform(rng, samples, 0.25, 4.0), gates(rng, samples),
+                   weights)
 
 
 def spectrum_weights():
@@ -449,7 +449,17 @@ def special():
     tiny.evaluate()
     case.add_segment([tiny])
 
-    expected = [{'NONFINITE'}, {'NONFINITE'}, {'OVERFLOW'}, set()]
+    # Products near 2**-124 through a gain of one half convert below the
+    # smallest normal BF16 and flush to zero.
+    samples = 4 * FRAME_BEATS
+    small = [rng.randint(0, 1) << 15 | rng.randint(62, 70) << 7
+             | rng.randint(0, 0x7F) for _ in range(samples)]
+    underflow = Channel('output underflow',
+                        model.Descriptor([127] + [0] * 15, 32767, 8),
+                        small, [0x2100] * samples, [ONE] * samples, weights)
+    case.add_segment([underflow])
+
+    expected = [{'NONFINITE'}, {'NONFINITE'}, {'OVERFLOW'}, set(), set()]
     for channels, flags in zip(case.segments, expected):
         found = set().union(*(channel.errors for channel in channels))
         if found != flags:
@@ -463,7 +473,12 @@ def special():
                   if word & 0x7FFF == 0x7F80]
     if not infinities:
         raise AssertionError('special: no output overflows')
-    case.notes.append(f'{len(infinities)} infinite outputs in segment 2')
+    flushed = [word for _, data in underflow.outputs
+               for word in model.unpack_samples(data) if not word & 0x7FFF]
+    if not flushed:
+        raise AssertionError('special: no output underflows')
+    case.notes.append(f'{len(infinities)} infinite outputs in segment 2, '
+                      f'{len(flushed)} zero outputs in segment 4')
     return case
 
 
@@ -564,6 +579,14 @@ def snr():
         channel('decaying 512 taps, peak and 20 to 40 dB below', full, 512,
                 peak_frame(rng, 2 * samples), PEAK_SNR_DB),
     ]
+    ones = [ONE] * (2 * samples)
+    constant = Channel('single full-scale tap, constant full-scale input',
+                       model.Descriptor(full, 32440, 1),
+                       [0x3FF0] * (2 * samples), ones, ones, weights,
+                       minimum_snr=WHITE_SNR_DB)
+    if -1 not in constant.result.frames[1].shifts:
+        raise AssertionError('snr: the constant frame needs no right shift')
+    channels.append(constant)
     tonal = Channel(f'full-scale tone on bin {k} against the filter phase',
                     model.Descriptor(projection, 32500, 96),
                     tone(k, -phase, 2 * samples), [ONE] * (2 * samples),

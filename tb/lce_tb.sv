@@ -21,6 +21,7 @@ module lce_tb;
 
   localparam realtime     CFG_PERIOD       = 4.0;
   localparam realtime     CFG_PHASE        = 1.37;
+  localparam realtime     RESET_NS         = 18.0;
   localparam int          ACK_LIMIT        = 4000;
 
   localparam logic [15:0] ADDRESS_ID       = 16'h0000;
@@ -332,10 +333,10 @@ module lce_tb;
                      output_position, output_count));
     expected = output_beats[output_position];
     if ({out_tlast, out_tdata} !== expected)
-      fail($sformatf({"case %s: output beat %0d (channel %0d beat %0d): expected tlast %0d ",
-                      "data %016h, got tlast %0d data %016h"}, case_name, output_position,
-                     channel_index, channel_beat, expected[64], expected[63:0], out_tlast,
-                     out_tdata));
+      fail({$sformatf("case %s: output beat %0d (channel %0d beat %0d): ", case_name,
+                      output_position, channel_index, channel_beat),
+            $sformatf("expected tlast %0d data %016h, got tlast %0d data %016h", expected[64],
+                      expected[63:0], out_tlast, out_tdata)});
 
     // Frame completions
     completion = (channel_beat % FRAME_BEATS == FRAME_BEATS - 1) || out_tlast;
@@ -512,7 +513,8 @@ module lce_tb;
   task automatic power_on_reset();
     rst_n     = 1'b0;
     cfg_rst_n = 1'b0;
-    clk_cycles(16);
+    #(RESET_NS);
+    @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 1'b1;
     @(posedge cfg_clk);
@@ -550,12 +552,19 @@ module lce_tb;
              phase, high);
   endtask
 
-  // Holds the core reset, rewinds the host streams and releases it.
-  task automatic core_reset_finish();
-    clk_cycles(12);
+  // Holds the core reset, rewinds the host streams and releases it. Gate
+  // beat 0 is offered through the release, and the input waits for the
+  // weights to be programmed again.
+  task automatic core_reset_finish(input int segment);
+    #(RESET_NS / 2.0);
     @(negedge clk);
     restart_streams();
-    clk_cycles(2);
+    @(negedge clk);
+    input_limit = 0;
+    x2_limit    = segment_x2_end[segment];
+    streams_on  = 1'b1;
+    #(RESET_NS / 2.0);
+    @(posedge clk);
     #(0.3 * period_ns);
     rst_n = 1'b1;
   endtask
@@ -565,15 +574,14 @@ module lce_tb;
   // ==========================================================================
 
   task automatic check_segment(input int segment);
-    expect_register(ADDRESS_ERROR, segment_error[segment],
-                    $sformatf("ERROR after segment %0d", segment));
+    string after;
+    after = $sformatf("after segment %0d", segment);
+    expect_register(ADDRESS_ERROR, segment_error[segment], {"ERROR ", after});
     write_register(ADDRESS_ERROR, segment_error[segment]);
-    expect_register(ADDRESS_ERROR, 32'h0, $sformatf("ERROR cleared after segment %0d", segment));
-    expect_register(ADDRESS_CHANNELS, segment_channels[segment],
-                    $sformatf("CHANNELS after segment %0d", segment));
-    expect_register(ADDRESS_FRAMES, segment_frames[segment],
-                    $sformatf("FRAMES after segment %0d", segment));
-    expect_register(ADDRESS_STATUS, 32'h0, $sformatf("STATUS after segment %0d", segment));
+    expect_register(ADDRESS_ERROR, 32'h0, {"ERROR cleared ", after});
+    expect_register(ADDRESS_CHANNELS, segment_channels[segment], {"CHANNELS ", after});
+    expect_register(ADDRESS_FRAMES, segment_frames[segment], {"FRAMES ", after});
+    expect_register(ADDRESS_STATUS, 32'h0, {"STATUS ", after});
   endtask
 
   task automatic run_segments(input int first);
@@ -660,7 +668,7 @@ module lce_tb;
     core_reset_at(0.1, 2, high);
     reset_time = $realtime;
     seen |= high;
-    core_reset_finish();
+    core_reset_finish(0);
     wait (!side_busy);
     if (side_end < reset_time)
       fail("the ID read finished before the core reset");
@@ -675,7 +683,7 @@ module lce_tb;
     wait (output_position >= 40);
     core_reset_at(0.5, 0, high);
     seen |= high;
-    core_reset_finish();
+    core_reset_finish(0);
     expect_register(hidden_address(7), 32'h0, "HIDDEN_W[7] in the first cycle after a core reset");
     restart_after_core_reset();
 
@@ -683,7 +691,7 @@ module lce_tb;
     wait (output_position >= 300);
     core_reset_at(0.9, 1, high);
     seen |= high;
-    core_reset_finish();
+    core_reset_finish(0);
     expect_register(hidden_address(19), 32'h0,
                     "HIDDEN_W[19] in the first cycle after a core reset");
     restart_after_core_reset();
@@ -700,7 +708,8 @@ module lce_tb;
       expect_register(hidden_address(index), 32'h0, "HIDDEN_W reset value");
     program_weights();
     verify_weights("HIDDEN_W programmed after a core reset");
-    start_segment(0);
+    @(negedge clk);
+    input_limit = segment_input_end[0];
   endtask
 
   // cfg_rst_n alone in mid-traffic, one of them during a held write
@@ -757,7 +766,7 @@ module lce_tb;
     #(0.02 * CFG_PERIOD);
     if (cfg_ack)
       fail($sformatf("cfg_ack high after cfg_rst_n fell at %0.2f of a cfg_clk period", phase));
-    cfg_cycles(3);
+    cfg_cycles(5);
     #(0.3 * CFG_PERIOD);
     cfg_rst_n = 1'b1;
     $display("cfg_rst_n pulse at %0.2f of a cfg_clk period", phase);
@@ -786,7 +795,7 @@ module lce_tb;
     #(0.02 * CFG_PERIOD);
     if (cfg_ack)
       fail($sformatf("cfg_ack high after cfg_rst_n fell at %0.2f of a cfg_clk period", phase));
-    cfg_cycles(3);
+    cfg_cycles(5);
     #(0.3 * CFG_PERIOD);
     cfg_rst_n = 1'b1;
     $display("cfg_rst_n at %0.2f of a cfg_clk period while cfg_ack was high", phase);
@@ -848,7 +857,7 @@ module lce_tb;
       begin
         #(offset);
         rst_n = 1'b0;
-        #(10.0);
+        #(RESET_NS);
         rst_n = 1'b1;
         pulse_done = 1'b1;
       end
@@ -884,13 +893,14 @@ module lce_tb;
     power_on_reset();
     program_weights();
 
-    // Pair 1 waits while filter 0 is generated
+    // Beat 1 of pair 1 waits while filter 0 is generated
     start_segment(0);
     wait (input_position >= 2);
     clk_cycles(64);
     read_register(ADDRESS_STATUS, status);
-    if (input_position >= 4)
-      fail("descriptor pair 1 accepted while filter 0 was generated");
+    if (input_position != 3)
+      fail($sformatf("%0d input beats taken while filter 0 was generated, expected 3",
+                     input_position));
     if (!status[0])
       fail($sformatf("STATUS 0x%08h: generator not busy with pair 1 waiting", status));
     wait_outputs(segment_output_end[0]);
@@ -947,11 +957,8 @@ module lce_tb;
     end
     verify_weights("HIDDEN_W after unmapped writes");
 
-    // A write during filter 0 waits and applies from filter 1
-    @(negedge clk);
-    input_limit = 2;
-    x2_limit    = 0;
-    streams_on  = 1'b1;
+    // A write during filter 0 waits, then applies to the waiting pair 1
+    start_segment(0);
     wait (input_position >= 2);
     read_register(ADDRESS_STATUS, status);
     seen |= status;
@@ -961,20 +968,18 @@ module lce_tb;
     start   = $realtime;
     write_register(address, writes[write_count][31:0]);
     held = $realtime - start;
-    read_register(ADDRESS_STATUS, status);
-    if (status[0])
-      fail($sformatf("STATUS 0x%08h: held write acknowledged while the generator was busy", status));
     $display("HIDDEN_W write held %0.0f ns during generation, %0.0f ns when idle", held, nominal);
+    if (held < 10.0 * nominal)
+      fail("a HIDDEN_W write was not held while filter 0 was generated");
     expect_register(address, writes[write_count][31:0], "HIDDEN_W after the held write");
-    start_segment(0);
 
     // Status flags seen in traffic
     while (output_position < output_count) begin
       read_register(ADDRESS_STATUS, status);
       seen |= status;
     end
-    if (seen[3:0] != 4'hF)
-      fail($sformatf("STATUS bits seen in traffic %b, expected all of 3:0", seen[3:0]));
+    if (seen != 32'hF)
+      fail($sformatf("STATUS bits seen in traffic 0x%08h, expected 3:0 and no others", seen));
 
     // Sticky flags clear per bit
     expect_register(ADDRESS_ERROR, segment_error[0], "ERROR after the channels");
@@ -1043,7 +1048,8 @@ module lce_tb;
     fork
       begin
         #(watchdog_us * 1000.0 * period_ns);
-        fail($sformatf("watchdog: test did not finish within %0.0f us", watchdog_us * period_ns));
+        fail($sformatf("watchdog after %0.0f us: %0d input, %0d x2 and %0d output beats taken",
+                       watchdog_us * period_ns, input_position, x2_position, output_position));
       end
     join_none
 

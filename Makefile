@@ -6,7 +6,6 @@
 
 SHELL      := /bin/bash
 FLOW_HOME  ?= /opt/orfs/flow
-PYTHON_EXE ?= python3
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -18,18 +17,25 @@ FLOW_DIR    ?= build/flow
 LCE_RTL_DIR ?= rtl
 NUM_CORES   := 4
 
-RESULTS := $(FLOW_DIR)/results/asap7/lce/base
+WORK    := $(abspath $(FLOW_DIR))
+RESULTS := $(FLOW_DIR)/results/lce
 STAMPS  := $(FLOW_DIR)/stamps
 
 # Yosys may map only flops that have a scan twin. The platform's own list
-# is repeated here because a command-line value replaces it.
+# is repeated here because a command-line value replaces it. DFFASRHQNx1
+# stays free for the reset synchronizers, which assert asynchronously and
+# are kept off the chains.
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-NO_SCAN_TWIN      := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+NO_SCAN_TWIN      := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 DONT_USE_CELLS    := $(PLATFORM_DONT_USE) $(NO_SCAN_TWIN)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(abspath $(FLOW_DIR)) \
+        WORK_HOME=$(WORK) \
+        RESULTS_DIR=$(WORK)/results/lce \
+        REPORTS_DIR=$(WORK)/reports/lce \
+        LOG_DIR=$(WORK)/logs/lce \
+        OBJECTS_DIR=$(WORK)/objects/lce \
         LCE_RTL_DIR=$(abspath $(LCE_RTL_DIR)) \
         NUM_CORES=$(NUM_CORES) \
         DONT_USE_CELLS='$(DONT_USE_CELLS)'
@@ -64,6 +70,7 @@ $(STAMPS)/synth.want: FORCE
 $(STAMPS)/synth.done: $(STAMPS)/synth.want
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	cp $< $@
 
 $(STAMPS)/floorplan.want: $(STAMPS)/synth.done FORCE
@@ -90,13 +97,19 @@ FORCE:
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan
+# Both run inside OpenROAD, which provides the odb module
+OPENROAD_PYTHON := openroad -python -no_splash
+
+.PHONY: check-floorplan test-check-floorplan
 
 check-floorplan: $(STAMPS)/place.done
-	$(PYTHON_EXE) scripts/check_floorplan.py \
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py \
 	    --floorplan $(RESULTS)/2_floorplan.odb \
 	    --placed $(RESULTS)/3_place.odb \
 	    --config flow/config.mk
+
+test-check-floorplan: $(STAMPS)/place.done
+	$(OPENROAD_PYTHON) tests/floorplan/check_floorplan_test.py $(RESULTS)
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -378,6 +378,7 @@ Samples                                               Filter                 Min
 ====================================================  =====================  =======  ============
 white noise                                           one full-scale tap     40 dB    52.3 dB
 a single sample                                       one full-scale tap     40 dB    54.2 dB
+constant full-scale input                             one full-scale tap     40 dB    55.8 dB
 white noise                                           one scaled tap         40 dB    51.3 dB
 white noise                                           512 decaying taps      40 dB    43.5 dB
 a peak with samples 20, 30 and 40 dB below            one full-scale tap     34 dB    46.6 dB
@@ -486,7 +487,8 @@ removed. Setup and hold are met at the slow corner (SS, 0.63 V, 100 C) with
 5 percent OCV, and hold also at the fast corner.
 
 Each unit has one clock gate (each lane, the generator, the frame unit, the
-output unit and the network write path). Clock gates, SRAMs and synchronizers
+output unit and the network write path), and the register file has one for
+each HIDDEN_W register. Clock gates, SRAMs and synchronizers
 are used only through wrappers, and the gate wrapper holds
 ``ICGx1_ASAP7_75t_R``.
 

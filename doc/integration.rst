@@ -52,8 +52,8 @@ pins.
 4 Port timing
 =============
 
-Each budget counts from the mean clock arrival at the block's registers, not
-from the clock pin. A neighbour that times its side against the same mean
+Each budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. A neighbour that times its side against the same mean
 arrival gets the rest of the period. Each port is driven by a
 ``BUFx2_ASAP7_75t_R`` and loaded with 8 fF, and the minimum external delay is
 0 ns on all ports. The budgets in ``func`` are given in the following table.

@@ -33,9 +33,27 @@ module lce_kernel_stage #(
   // Butterfly
   // ==========================================================================
 
-  // Halving rounds half to even
-  function automatic logic [15:0] halve(input logic [16:0] value);
-    halve = value[16:1] + 16'(value[1] & value[0]);
+  // Halving sums round half to even. The rounding increment of a sum fits
+  // the adder's carry-in. That of a difference can reach two, so it enters
+  // through one carry-save level.
+  function automatic logic [15:0] half_sum(input logic [15:0] top, input logic [15:0] bottom);
+    logic carry;
+    carry    = (top[0] & bottom[0]) | ((top[0] ^ bottom[0]) & (top[1] ^ bottom[1]));
+    half_sum = {top[15], top[15:1]} + {bottom[15], bottom[15:1]} + 16'(carry);
+  endfunction
+
+  function automatic logic [15:0] half_difference(input logic [15:0] top, input logic [15:0] bottom);
+    logic        carry;
+    logic        odd;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    carry  = top[0] | ~bottom[0];
+    odd    = (top[0] ^ bottom[0]) & (top[1] ^ ~bottom[1] ^ carry);
+    first  = {top[15], top[15:1]};
+    second = ~{bottom[15], bottom[15:1]};
+    third  = {14'd0, carry & odd, carry ^ odd};
+    half_difference = (first ^ second ^ third) + (((first & second) | (first & third) | (second & third)) << 1);
   endfunction
 
   // Saturating negation
@@ -43,23 +61,15 @@ module lce_kernel_stage #(
     negate = (value == 16'h8000) ? 16'h7FFF : 16'(-value);
   endfunction
 
-  logic signed [15:0] head_real;
-  logic signed [15:0] head_imag;
-  logic signed [15:0] data_real;
-  logic signed [15:0] data_imag;
-  logic signed [16:0] sum_real;
-  logic signed [16:0] sum_imag;
-  logic signed [16:0] difference_real;
-  logic signed [16:0] difference_imag;
+  logic [15:0] head_real;
+  logic [15:0] head_imag;
+  logic [15:0] data_real;
+  logic [15:0] data_imag;
 
-  assign head_real       = head[15:0];
-  assign head_imag       = head[31:16];
-  assign data_real       = data_in[15:0];
-  assign data_imag       = data_in[31:16];
-  assign sum_real        = head_real + data_real;
-  assign sum_imag        = head_imag + data_imag;
-  assign difference_real = head_real - data_real;
-  assign difference_imag = head_imag - data_imag;
+  assign head_real = head[15:0];
+  assign head_imag = head[31:16];
+  assign data_real = data_in[15:0];
+  assign data_imag = data_in[31:16];
 
   // Quarter turn, -j forward and +j inverse
   logic [31:0] rotated;
@@ -73,8 +83,8 @@ module lce_kernel_stage #(
 
   always_comb begin
     if (bottom) begin
-      result = {halve(sum_imag), halve(sum_real)};
-      feed   = {halve(difference_imag), halve(difference_real)};
+      result = {half_sum(head_imag, data_imag), half_sum(head_real, data_real)};
+      feed   = {half_difference(head_imag, data_imag), half_difference(head_real, data_real)};
     end else begin
       result = rotate ? rotated : head;
       feed   = data_in;

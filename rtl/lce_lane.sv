@@ -40,7 +40,9 @@ module lce_lane
   // Schedule
   // ==========================================================================
 
-  // Advancing cycles after the kernel's input register
+  // Advancing cycles after the kernel's input register. The twiddle
+  // exponent is formed four cycles ahead of the kernel's output, which
+  // leaves two for the lookup and one for the multiplier's recoding.
   localparam int KERNEL   = 44;
   localparam int OUTPUT   = KERNEL + LANE_MULT_LATENCY - 1;
   localparam int EXPONENT = KERNEL - 4;
@@ -89,6 +91,17 @@ module lce_lane
     input_data  <= in_data;
   end
 
+  // Pass settings, held for the whole pass
+  logic       inverse_q;
+  logic [1:0] mode_q;
+  logic [4:0] shift_q;
+
+  always_ff @(posedge gated_clk) begin
+    inverse_q <= inverse;
+    mode_q    <= mult_mode;
+    shift_q   <= shift;
+  end
+
   // ==========================================================================
   // Normalizing shift
   // ==========================================================================
@@ -104,7 +117,7 @@ module lce_lane
   logic [31:0] kernel_in;
 
   always_ff @(posedge gated_clk) begin
-    kernel_in <= {normalize(input_data[31:16], shift), normalize(input_data[15:0], shift)};
+    kernel_in <= {normalize(input_data[31:16], shift_q), normalize(input_data[15:0], shift_q)};
   end
 
   // Position of the sample in kernel_in
@@ -151,52 +164,51 @@ module lce_lane
   logic [31:0] spectrum;
 
   lce_kernel u_kernel (
-    .clk      (gated_clk),
-    .inverse  (inverse),
-    .position (position),
-    .data_in  (kernel_in),
-    .data_out (spectrum)
+    .clk           (gated_clk),
+    .inverse       (inverse_q),
+    .next_position (position_next),
+    .data_in       (kernel_in),
+    .data_out      (spectrum)
   );
-
-  // ==========================================================================
-  // Multiplier operand
-  // ==========================================================================
-
-  // Twiddle W1024^(line * k), k the natural index of the bin
-  logic [9:0]  exponent;
-  logic [31:0] twiddle;
-
-  always_ff @(posedge gated_clk) begin
-    exponent <= line_delay[EXPONENT] * reverse(position - 5'(EXPONENT));
-  end
-
-  lce_twiddle u_twiddle (
-    .clk      (gated_clk),
-    .inverse  (inverse),
-    .exponent (exponent),
-    .twiddle  (twiddle)
-  );
-
-  logic [31:0] factor;
-
-  always_ff @(posedge gated_clk) begin
-    if (mult_mode == MODE_WEIGHT)
-      factor <= weight;
-    else
-      factor <= twiddle;
-  end
 
   // ==========================================================================
   // Multiplier
   // ==========================================================================
 
+  // Twiddle W1024^(line * k), k the natural index of the bin
+  logic [4:0]  bin;
+  logic [9:0]  exponent;
+  logic [31:0] twiddle;
+
+  always_ff @(posedge gated_clk) begin
+    bin      <= reverse(position_next - 5'(EXPONENT));
+    exponent <= line_delay[EXPONENT] * bin;
+  end
+
+  lce_twiddle u_twiddle (
+    .clk      (gated_clk),
+    .inverse  (inverse_q),
+    .exponent (exponent),
+    .twiddle  (twiddle)
+  );
+
+  // The weight enters one cycle ahead of its value. Mode 3 is reserved and
+  // takes the twiddle.
+  logic [31:0] factor;
+
+  assign factor = (mode_q == MODE_WEIGHT) ? weight : twiddle;
+
   lce_cmul u_multiply (
     .clk     (gated_clk),
-    .bypass  (mult_mode == MODE_NONE),
+    .bypass  (mode_q == MODE_NONE),
     .value   (spectrum),
     .weight  (factor),
     .product (out_data)
   );
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
 
   logic [4:0] index;
 
@@ -212,23 +224,41 @@ module lce_lane
   // Peak recorder
   // ==========================================================================
 
+  // The larger magnitude of an output is registered first, together with
+  // its valid and the clear of the same cycle, so the peak follows one
+  // advancing edge behind the output.
   logic [14:0] size_real;
   logic [14:0] size_imag;
   logic [14:0] size;
-  logic [14:0] kept;
-  logic [14:0] seen;
+  logic        seen;
+  logic        clear;
 
   assign size_real = out_data[14:0] ^ {15{out_data[15]}};
   assign size_imag = out_data[30:16] ^ {15{out_data[31]}};
-  assign size      = (size_real > size_imag) ? size_real : size_imag;
-  assign kept      = peak_clear ? 15'd0 : peak;
-  assign seen      = out_valid ? size : 15'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      seen <= 1'b0;
+    else
+      seen <= out_valid;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    size  <= (size_real > size_imag) ? size_real : size_imag;
+    clear <= peak_clear;
+  end
+
+  logic [14:0] kept;
+  logic [14:0] candidate;
+
+  assign kept      = clear ? 15'd0 : peak;
+  assign candidate = seen ? size : 15'd0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
       peak <= 15'd0;
-    else if (seen > kept)
-      peak <= seen;
+    else if (candidate > kept)
+      peak <= candidate;
     else
       peak <= kept;
   end

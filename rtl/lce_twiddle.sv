@@ -13,6 +13,10 @@ module lce_twiddle (
   // Quarter-wave lookup
   // ==========================================================================
 
+  // Within a quadrant the cosine and sine are the table entries at the
+  // remainder r and at 256 - r. Odd quadrants swap them, and the signs
+  // follow the quadrant and the direction. No entry exceeds 32767, so the
+  // negation never overflows.
   logic [7:0]  rest;
   logic [8:0]  complement;
   logic [15:0] direct_value;

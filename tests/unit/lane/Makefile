@@ -13,6 +13,7 @@ RTL := $(addprefix $(ROOT)/rtl/, \
   lce_twiddle.sv \
   lce_cmul.sv \
   lce_kernel_stage.sv \
+  lce_kernel_w8.sv \
   lce_kernel.sv \
   lce_lane.sv)
 

@@ -44,11 +44,11 @@ module lce_generator (
   localparam logic [3:0]  PROJECT_A = 4'd11;
   localparam logic [3:0]  LAST_SLOT = 4'd11;
 
-  // Phase of lane 0 at which the tap counter advances, lane 7 holds the
-  // unit A projection sum, and lane 7 holds the whole projection sum
+  // Phases of lane 0 at which the tap counter advances, lane 7 holds the
+  // projection sum of the A units, and lane 7 holds that of the B units
   localparam logic [3:0]  NEXT_TAP    = 4'd9;
-  localparam logic [3:0]  HALF_READY  = 4'd9;
-  localparam logic [3:0]  TOTAL_READY = 4'd3;
+  localparam logic [3:0]  UNITS_A     = 4'd9;
+  localparam logic [3:0]  UNITS_B     = 4'd3;
 
   // The first cycle after start is phase 10 of the period before tap 0,
   // which fetches the sine features of tap 0
@@ -107,19 +107,24 @@ module lce_generator (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (launch) begin
-      phase <= START_PHASE;
-      tap   <= '0;
-    end else begin
-      if (phase == LAST_SLOT)
-        phase <= '0;
-      else
-        phase <= phase + 4'd1;
+  logic [3:0]   phase_next;
 
-      if (phase == NEXT_TAP)
-        tap <= tap + 10'd1;
-    end
+  always_comb begin
+    if (launch)
+      phase_next = START_PHASE;
+    else if (phase == LAST_SLOT)
+      phase_next = '0;
+    else
+      phase_next = phase + 4'd1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    phase <= phase_next;
+
+    if (launch)
+      tap <= '0;
+    else if (phase == NEXT_TAP)
+      tap <= tap + 10'd1;
   end
 
   // ==========================================================================
@@ -127,48 +132,55 @@ module lce_generator (
   // ==========================================================================
 
   // Unit A serves the unit A sums and the features of slots 8-10, unit B
-  // the unit B sums and the features of slots 2-4 of the next tap.
-  logic signed [25:0] lane_sum [LANES];
-  logic [9:0]         index_a;
-  logic [9:0]         index_b;
-  logic [9:0]         index_sine;
-  logic [9:0]         index_cosine;
-  logic [9:0]         index_fast;
+  // the unit B sums and the features of slots 2-4 of the next tap. A lane
+  // gives bits 21:12 of its sum and the two carries still owed to bit 13.
+  logic [25:0]  sum_chain    [LANES + 1];
+  logic [1:0]   carry_chain  [LANES + 1];
+  logic [11:0]  read_a;
+  logic [11:0]  read_b;
+  logic [9:0]   index_a;
+  logic [9:0]   index_b;
   logic signed [15:0] value_a;
   logic signed [15:0] value_b;
 
+  // Sources in the order that unit A reads them from phase 4 on. Unit B
+  // reads the same order from phase 10 on.
+  localparam int SOURCES      = LANES + 3;
+  localparam int FIRST_READ_A = 4;
+  localparam int FIRST_READ_B = 10;
+
+  logic [11:0]        sources [SOURCES];
+  logic [LANES + 2:0] select_a;
+  logic [LANES + 2:0] select_b;
+
   always_comb begin
-    index_sine   = {tap[8:0], 1'b0};
-    index_cosine = {tap[8:0], 1'b0} + 10'd256;
-    index_fast   = {tap[5:0], 4'b0};
+    sources[0] = {2'b0, tap[8:0], 1'b0};
+    sources[1] = {2'b0, {tap[8:0], 1'b0} + 10'd256};
+    sources[2] = {2'b0, tap[5:0], 4'b0};
+  end
 
-    unique case (phase)
-      4'd4    : index_a = index_sine;
-      4'd5    : index_a = index_cosine;
-      4'd6    : index_a = index_fast;
-      4'd7    : index_a = lane_sum[0][21:12];
-      4'd8    : index_a = lane_sum[1][21:12];
-      4'd9    : index_a = lane_sum[2][21:12];
-      4'd10   : index_a = lane_sum[3][21:12];
-      4'd11   : index_a = lane_sum[4][21:12];
-      4'd0    : index_a = lane_sum[5][21:12];
-      4'd1    : index_a = lane_sum[6][21:12];
-      default : index_a = lane_sum[7][21:12];
-    endcase
+  for (genvar m = 0; m < LANES; m++) begin : g_read
+    assign sources[m + 3] = {carry_chain[m + 1], sum_chain[m + 1][21:12]};
+  end
 
-    unique case (phase)
-      4'd10   : index_b = index_sine;
-      4'd11   : index_b = index_cosine;
-      4'd0    : index_b = index_fast;
-      4'd1    : index_b = lane_sum[0][21:12];
-      4'd2    : index_b = lane_sum[1][21:12];
-      4'd3    : index_b = lane_sum[2][21:12];
-      4'd4    : index_b = lane_sum[3][21:12];
-      4'd5    : index_b = lane_sum[4][21:12];
-      4'd6    : index_b = lane_sum[5][21:12];
-      4'd7    : index_b = lane_sum[6][21:12];
-      default : index_b = lane_sum[7][21:12];
-    endcase
+  // One-hot selects, decoded a cycle ahead
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < SOURCES; i++) begin
+      select_a[i] <= (phase_next == 4'((i + FIRST_READ_A) % 12));
+      select_b[i] <= (phase_next == 4'((i + FIRST_READ_B) % 12));
+    end
+  end
+
+  always_comb begin
+    read_a = '0;
+    read_b = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      read_a = read_a | (select_a[i] ? sources[i] : '0);
+      read_b = read_b | (select_b[i] ? sources[i] : '0);
+    end
+
+    index_a = {read_a[9:1] + 9'(read_a[10]) + 9'(read_a[11]), read_a[0]};
+    index_b = {read_b[9:1] + 9'(read_b[10]) + 9'(read_b[11]), read_b[0]};
   end
 
   lce_sine u_sine_a (
@@ -199,8 +211,15 @@ module lce_generator (
     endcase
   end
 
-  logic [3:0]         lane_slot    [LANES];
-  logic signed [15:0] lane_operand [LANES];
+  // Lane m takes its slot, operand and chain sum from lane m - 1, and lane 0
+  // from the phase counter and the features. Entry m + 1 is lane m.
+  logic [3:0]         slot_chain    [LANES + 1];
+  logic signed [15:0] operand_chain [LANES + 1];
+
+  assign slot_chain[0]    = phase;
+  assign operand_chain[0] = feature;
+  assign sum_chain[0]     = '0;
+  assign carry_chain[0]   = '0;
 
   for (genvar m = 0; m < LANES; m++) begin : g_lane
     logic [95:0] weights;
@@ -213,63 +232,63 @@ module lce_generator (
     assign weights[8 * PROJECT_A +: 8] = projection_q[8 * (2 * m) +: 8];
     assign weights[8 * PROJECT_B +: 8] = projection_q[8 * (2 * m + 1) +: 8];
 
-    if (m == 0) begin : g_first
-      lce_mac #(
-        .FIRST_A   (FIRST_A),
-        .PROJECT_B (PROJECT_B),
-        .FIRST_B   (FIRST_B),
-        .PROJECT_A (PROJECT_A)
-      ) u_mac (
-        .clk          (gated_clk),
-        .slot_in      (phase),
-        .operand_in   (feature),
-        .chain_in     (26'sd0),
-        .activation_a (value_a),
-        .activation_b (value_b),
-        .weights      (weights),
-        .slot         (lane_slot[m]),
-        .operand      (lane_operand[m]),
-        .sum          (lane_sum[m])
-      );
-    end else begin : g_next
-      lce_mac #(
-        .FIRST_A   (FIRST_A),
-        .PROJECT_B (PROJECT_B),
-        .FIRST_B   (FIRST_B),
-        .PROJECT_A (PROJECT_A)
-      ) u_mac (
-        .clk          (gated_clk),
-        .slot_in      (lane_slot[m - 1]),
-        .operand_in   (lane_operand[m - 1]),
-        .chain_in     (lane_sum[m - 1]),
-        .activation_a (value_a),
-        .activation_b (value_b),
-        .weights      (weights),
-        .slot         (lane_slot[m]),
-        .operand      (lane_operand[m]),
-        .sum          (lane_sum[m])
-      );
-    end
+    lce_mac #(
+      .FIRST_A   (FIRST_A),
+      .PROJECT_B (PROJECT_B),
+      .FIRST_B   (FIRST_B),
+      .PROJECT_A (PROJECT_A)
+    ) u_mac (
+      .clk              (gated_clk),
+      .slot_in          (slot_chain[m]),
+      .operand_in       (operand_chain[m]),
+      .chain_in         (sum_chain[m]),
+      .chain_carries_in (carry_chain[m]),
+      .activation_a     (value_a),
+      .activation_b     (value_b),
+      .weights          (weights),
+      .slot             (slot_chain[m + 1]),
+      .operand          (operand_chain[m + 1]),
+      .sum              (sum_chain[m + 1]),
+      .sum_carries      (carry_chain[m + 1])
+    );
   end
 
   // ==========================================================================
   // Projection sum
   // ==========================================================================
 
-  // Tap t is complete at phase 3 of period t + 2, and the count bounds the
-  // taps that go on to the window.
-  logic signed [25:0] half_sum;
+  // Lane 7 ends the chain of the A units at phase 9 and that of the B units
+  // at phase 3 of period t + 2. The two are added over two cycles, low half
+  // first, and the count bounds the taps that go on to the window, which
+  // reads the total for eight cycles.
+  logic [25:0]        units_a_sum;
+  logic [12:0]        units_b_high;
+  logic [1:0]         units_b_carries;
+  logic [13:0]        total_low;
+  logic [13:0]        total_high;
   logic signed [26:0] total_sum;
+  logic               units_b_valid;
   logic               total_valid;
 
+  always_comb begin
+    total_high = 14'(signed'(units_a_sum[25:13])) + 14'(signed'(units_b_high))
+               + 14'(units_b_carries[0]) + 14'(units_b_carries[1]) + 14'(total_low[13]);
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (phase == HALF_READY)
-      half_sum <= lane_sum[LANES - 1];
+    if (phase == UNITS_A)
+      units_a_sum <= {sum_chain[LANES][25:13] + 13'(carry_chain[LANES][0]) + 13'(carry_chain[LANES][1]),
+                      sum_chain[LANES][12:0]};
 
-    if (phase == TOTAL_READY)
-      total_sum <= 27'(half_sum) + 27'(lane_sum[LANES - 1]);
+    units_b_high    <= sum_chain[LANES][25:13];
+    units_b_carries <= carry_chain[LANES];
+    total_low       <= {1'b0, units_a_sum[12:0]} + {1'b0, sum_chain[LANES][12:0]};
 
-    total_valid <= !launch && phase == TOTAL_READY && tap >= 10'd2 && tap <= count_q + 10'd1;
+    units_b_valid <= !launch && phase == UNITS_B && tap >= 10'd2 && tap <= count_q + 10'd1;
+    total_valid   <= !launch && units_b_valid;
+
+    if (units_b_valid)
+      total_sum <= {total_high, total_low[12:0]};
   end
 
   // ==========================================================================
@@ -294,28 +313,28 @@ module lce_generator (
   // ==========================================================================
 
   // Taps shift in from the top, so tap 8w sits in bits 15:0 when word w is
-  // full. After the last tap, zeros complete its word and whole zero words
-  // follow, one a cycle.
+  // full. After the last tap, one zero tap a cycle completes the words.
   logic [9:0] placed;
   logic       filling;
+  logic       shift;
 
-  assign filling    = placed >= count_q && !placed[9];
-  assign write_word = (tap_valid || filling) && (placed[2:0] == 3'd7 || (filling && placed[2:0] == 3'd0));
-  assign last_word  = placed[8:3] == 6'd63;
+  always_comb begin
+    shift      = tap_valid || filling;
+    write_word = shift && placed[2:0] == 3'd7;
+    last_word  = placed[8:3] == 6'd63;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (launch) begin
-      placed <= '0;
-    end else if (tap_valid) begin
-      tap_data <= {tap_value, tap_data[127:16]};
-      placed   <= placed + 10'd1;
-    end else if (filling && placed[2:0] != 3'd0) begin
-      tap_data <= {16'd0, tap_data[127:16]};
-      placed   <= placed + 10'd1;
-    end else if (filling) begin
-      tap_data <= '0;
-      placed   <= placed + 10'd8;
+      placed  <= '0;
+      filling <= 1'b0;
+    end else if (shift) begin
+      placed  <= placed + 10'd1;
+      filling <= placed + 10'd1 >= count_q && placed != 10'd511;
     end
+
+    if (shift)
+      tap_data <= {tap_valid ? tap_value : 16'sd0, tap_data[127:16]};
 
     if (write_word)
       tap_address <= placed[8:3];

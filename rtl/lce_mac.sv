@@ -13,7 +13,8 @@ module lce_mac #(
   // Schedule chain from the previous lane
   input  logic [3:0]         slot_in,
   input  logic signed [15:0] operand_in,
-  input  logic signed [25:0] chain_in,
+  input  logic [25:0]        chain_in,
+  input  logic [1:0]         chain_carries_in,
 
   // Activations from the sine units
   input  logic signed [15:0] activation_a,
@@ -24,14 +25,41 @@ module lce_mac #(
 
   output logic [3:0]         slot,
   output logic signed [15:0] operand,
-  output logic signed [25:0] sum
+  output logic [25:0]        sum,
+  output logic [1:0]         sum_carries
 );
 
   // ==========================================================================
   // Operand register
   // ==========================================================================
 
-  logic [7:0] weight;
+  // The weight is registered as its four radix-4 Booth digits, each
+  // selecting 0, 1 or 2 times the operand, negated for a negative digit
+  logic [7:0] weight_in;
+  logic [8:0] booth;
+  logic [2:0] triple;
+  logic [3:0] digit_negative;
+  logic [3:0] digit_single;
+  logic [3:0] digit_double;
+  logic [3:0] negative;
+  logic [3:0] single;
+  logic [3:0] double;
+
+  always_comb begin
+    if (slot_in < 4'd12)
+      weight_in = weights[8 * slot_in +: 8];
+    else
+      weight_in = 8'd0;
+
+    booth = {weight_in, 1'b0};
+
+    for (int j = 0; j < 4; j++) begin
+      triple            = booth[2 * j +: 3];
+      digit_negative[j] = triple[2];
+      digit_single[j]   = triple[1] ^ triple[0];
+      digit_double[j]   = (triple == 3'b100) || (triple == 3'b011);
+    end
+  end
 
   always_ff @(posedge clk) begin
     slot <= slot_in;
@@ -43,48 +71,40 @@ module lce_mac #(
     else
       operand <= operand_in;
 
-    if (slot_in < 4'd12)
-      weight <= weights[8 * slot_in +: 8];
-    else
-      weight <= 8'd0;
+    negative <= digit_negative;
+    single   <= digit_single;
+    double   <= digit_double;
   end
 
   // ==========================================================================
   // Booth rows
   // ==========================================================================
 
-  // Radix-4 digits of the weight select 0, 1 or 2 times the operand. A
-  // negative digit inverts its row, and the missing +1 goes in a fifth row.
-  logic [8:0]  booth;
-  logic [2:0]  triple;
-  logic        negative;
-  logic        single;
-  logic        double;
+  // A negative row is inverted and its +1 goes in a fifth row. Each row
+  // carries its sign inverted instead of sign extension, and the fifth row
+  // holds the constant that this leaves, -(2^16 + 2^18 + 2^20 + 2^22).
+  localparam logic [25:0] SIGN_CONSTANT = 26'h3AB0000;
+
   logic [16:0] multiple;
   logic [25:0] rows [5];
 
   always_comb begin
-    booth   = {weight, 1'b0};
-    rows[4] = '0;
+    rows[4] = SIGN_CONSTANT;
 
     for (int j = 0; j < 4; j++) begin
-      triple   = booth[2 * j +: 3];
-      negative = triple[2];
-      single   = triple[1] ^ triple[0];
-      double   = (triple == 3'b100) || (triple == 3'b011);
-
-      if (single)
+      if (single[j])
         multiple = {operand[15], operand};
-      else if (double)
+      else if (double[j])
         multiple = {operand, 1'b0};
       else
         multiple = '0;
 
-      if (negative)
+      if (negative[j])
         multiple = ~multiple;
 
-      rows[j]         = 26'(signed'(multiple)) << (2 * j);
-      rows[4][2 * j]  = negative;
+      multiple[16]   = ~multiple[16];
+      rows[j]        = 26'(multiple) << (2 * j);
+      rows[4][2 * j] = negative[j];
     end
   end
 
@@ -125,7 +145,6 @@ module lce_mac #(
   logic [25:0] product_sum;
   logic [25:0] product_carry;
   base_t       base_select;
-  logic [25:0] base;
 
   always_ff @(posedge clk) begin
     product_sum   <= partial_sum;
@@ -139,16 +158,52 @@ module lce_mac #(
       base_select <= BASE_SUM;
   end
 
+  // The sum is held as two 13-bit halves. The two carries out of the low
+  // half enter the high half one cycle later, so the value of a sum is
+  // sum + (sum_carries[0] + sum_carries[1]) * 2^13, modulo 2^26.
+  logic [12:0] base_low;
+  logic [12:0] base_high;
+  logic [1:0]  base_carries;
+  logic [12:0] low_sum;
+  logic [13:0] low_carry;
+  logic [13:0] low_total;
+  logic [12:0] high_sum;
+  logic [11:0] high_majority;
+  logic [12:0] high_carry;
+  logic [12:0] high_total;
+
   always_comb begin
     unique case (base_select)
-      BASE_SUM   : base = sum;
-      BASE_CHAIN : base = chain_in;
-      default    : base = '0;
+      BASE_SUM : begin
+        base_low     = sum[12:0];
+        base_high    = sum[25:13];
+        base_carries = sum_carries;
+      end
+      BASE_CHAIN : begin
+        base_low     = chain_in[12:0];
+        base_high    = chain_in[25:13];
+        base_carries = chain_carries_in;
+      end
+      default : begin
+        base_low     = '0;
+        base_high    = '0;
+        base_carries = '0;
+      end
     endcase
+
+    low_sum   = base_low ^ product_sum[12:0] ^ product_carry[12:0];
+    low_carry = {(base_low & product_sum[12:0]) | (base_low & product_carry[12:0]) | (product_sum[12:0] & product_carry[12:0]), 1'b0};
+    low_total = {1'b0, low_sum} + {1'b0, low_carry[12:0]};
+
+    high_sum      = base_high ^ product_sum[25:13] ^ product_carry[25:13];
+    high_majority = (base_high[11:0] & product_sum[24:13]) | (base_high[11:0] & product_carry[24:13]) | (product_sum[24:13] & product_carry[24:13]);
+    high_carry    = {high_majority, base_carries[0]};
+    high_total    = high_sum + high_carry + 13'(base_carries[1]);
   end
 
   always_ff @(posedge clk) begin
-    sum <= base + product_sum + product_carry;
+    sum         <= {high_total, low_total[12:0]};
+    sum_carries <= {low_carry[13], low_total[13]};
   end
 
 endmodule

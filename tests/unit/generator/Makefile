@@ -51,7 +51,7 @@ synth:
 	  -l $(BUILD)/synth/yosys.log
 
 sta: synth
-	cd $(ROOT) && sta -no_init -exit tests/unit/generator/sta_generator.tcl \
+	cd $(ROOT) && openroad -no_init -exit -threads 4 tests/unit/generator/sta_generator.tcl \
 	  | tee $(BUILD)/synth/sta.log
 
 clean:

@@ -110,6 +110,7 @@ module lce
   lce_regfile u_regfile (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .request         (request),
     .command_write   (command_write),
     .command_address (command_address),
@@ -132,6 +133,7 @@ module lce
 
   logic                    frame_in_tready;
   logic                    desc_valid;
+  logic                    desc_ready;
   logic [127:0]            desc_projection;
   logic [15:0]             desc_decay;
   logic [9:0]              desc_count;
@@ -166,6 +168,7 @@ module lce
     .desc_projection   (desc_projection),
     .desc_decay        (desc_decay),
     .desc_count        (desc_count),
+    .desc_ready        (desc_ready),
     .desc_accept       (desc_accept),
     .fs_write          (fs_write),
     .fs_write_address  (fs_write_address),
@@ -358,6 +361,7 @@ module lce
     .clk               (clk),
     .rst_n             (core_rst_n),
     .desc_valid        (desc_valid),
+    .desc_ready        (desc_ready),
     .desc_accept       (desc_accept),
     .generator_bank    (generator_bank),
     .generator_busy    (generator_busy),

@@ -10,6 +10,7 @@ module lce_sequencer
 
   // Descriptors and filter generator
   input  logic                              desc_valid,
+  output logic                              desc_ready,
   output logic                              desc_accept,
   output logic                              generator_bank,
   input  logic                              generator_busy,
@@ -510,13 +511,15 @@ module lce_sequencer
   logic [1:0] channels;
 
   // The generator raises busy the cycle after its start
+  assign desc_ready = !generator_busy & spectrum_free[accept_bank];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_accept    <= 1'b0;
       generator_bank <= 1'b0;
       accept_bank    <= 1'b0;
     end else begin
-      desc_accept <= desc_valid & !desc_accept & !generator_busy & spectrum_free[accept_bank];
+      desc_accept <= desc_valid & desc_ready & !desc_accept;
       if (desc_accept) begin
         generator_bank <= accept_bank;
         accept_bank    <= !accept_bank;

@@ -43,16 +43,24 @@ def filter_list(rng):
             projection = [rng.randint(-128, 127) for _ in range(model.HIDDEN)]
             filters.append((hidden, projection, decay, count))
 
-    # Exact halves in both roundings. Decay 0.5 gives windows of 2^(15 - t),
-    # with ties at w = 32767 and w = 1. Unit 0 alone has activation
-    # 19520 = 305 * 2^6, so P = -128 gives a tap of -152.5 at t = 3 and P = 64
-    # one of 152.5 at t = 2, which round up and down.
-    for weight in (-128, 64):
+    # Exact halves in both roundings. Decay +-0.5 gives windows of
+    # +-2^(15 - t), and w1 = RHE(-16383.5) = -16384 is a tie. Unit 0 alone
+    # has activation 19520 = 305 * 2^6, so P = -128 gives a tap of -152.5 at
+    # t = 3, which rounds up, and P = 64 one of 152.5 at t = 2, which rounds
+    # down to the even 152.
+    for weight, decay in ((-128, 16384), (64, -16384)):
         hidden = [0] * WEIGHTS
         hidden[0] = -115
         projection = [0] * model.HIDDEN
         projection[0] = weight
-        filters.append((hidden, projection, 16384, 16))
+        filters.append((hidden, projection, decay, 16))
+
+    # Decays whose windows meet an even-floor tie early (at t = 52 and
+    # t = 190), after which most windows of a half-up rounding differ
+    for decay in (32684, -32568):
+        hidden = [rng.choice((-128, 127)) for _ in range(WEIGHTS)]
+        projection = [rng.choice((-128, 127)) for _ in range(model.HIDDEN)]
+        filters.append((hidden, projection, decay, 512))
 
     # Largest weights, for the widest sums and projection
     for value in (-128, 127):
@@ -66,7 +74,9 @@ def filter_list(rng):
 
 
 def rounding_ties(hidden, projection, decay, count):
-    """Taps and window steps of a filter that round an exact half."""
+    """Tap and window roundings of a filter at an exact half with an even
+    floor, where rounding half up would give another result. Windows count
+    only where a later tap uses them."""
     taps = 0
     windows = 0
     window = 32767
@@ -78,8 +88,11 @@ def rounding_ties(hidden, projection, decay, count):
             hidden_sum = sum(w * f for w, f in zip(weights, feature))
             index = (hidden_sum >> model.ACTIVATION_SHIFT) & 1023
             total += projection[unit] * model.sine(index)
-        taps += (total * window) % (1 << 26) == 1 << 25
-        windows += (window * decay) % (1 << 15) == 1 << 14
+        product = total * window
+        taps += product % (1 << 26) == 1 << 25 and (product >> 26) % 2 == 0
+        product = window * decay
+        windows += (product % (1 << 15) == 1 << 14 and (product >> 15) % 2 == 0
+                    and tap < count - 1)
         window = model.rhe_shift(window * decay, 15)
     return taps, windows
 

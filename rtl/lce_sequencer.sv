@@ -225,16 +225,13 @@ module lce_sequencer
           if (result_valid & advance & result_last)
             phase <= TURN;
         end
-        TURN: begin
+        default: begin
           if (last_pass) begin
             phase <= DONE;
           end else begin
             phase <= READ;
             pass  <= pass + 2'd1;
           end
-        end
-        default: begin
-          phase <= IDLE;
         end
       endcase
     end

@@ -25,6 +25,7 @@ all: run
 $(WORK)/lce_pkg.sv: $(RTL)/lce_pkg.sv
 	mkdir -p $(WORK)
 	sed 's/localparam int LANES *= *[0-9]*;/localparam int LANES       = $(LANES);/' $< > $@
+	grep -q 'localparam int LANES *= $(LANES);' $@ || { rm -f $@; echo "LANES not set in the package copy"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Simulation

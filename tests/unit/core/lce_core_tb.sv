@@ -297,10 +297,9 @@ module lce_core_tb;
     $display("STATUS %08x", value);
 
     $display("%0d of %0d output beats checked, %0d failures", received, sizes[2], failures);
-    if (failures == 0)
-      $display("SMOKE PASS");
-    else
-      $display("SMOKE FAIL");
+    if (failures != 0)
+      $fatal(1, "SMOKE FAIL");
+    $display("SMOKE PASS");
     $finish;
   end
 

@@ -28,10 +28,11 @@ def limits(shift):
     return -(1 << (15 - shift)), (1 << (15 - shift)) - 1
 
 
-def line_samples(rng, shift):
+def line_samples(rng, shift, inverse):
     low, high = limits(shift)
     kind = rng.choice(['complex', 'complex', 'complex', 'real', 'real',
-                       'extreme', 'impulse', 'zero'])
+                       'extreme', 'constant', 'impulse', 'zero', 'turn',
+                       'aligned'])
     if kind == 'complex':
         bound = (1 << 14) >> max(shift, 0)
         return [(rng.randint(-bound, bound), rng.randint(-bound, bound))
@@ -42,6 +43,19 @@ def line_samples(rng, shift):
     if kind == 'extreme':
         return [(rng.choice((low, high)), rng.choice((low, high)))
                 for _ in range(POINTS)]
+    if kind == 'constant':
+        # Multiples of 2^13 after the shift, where the twiddle products
+        # meet their rounding ties
+        def unshift(target):
+            return target * 2 if shift < 0 else target >> shift
+        choices = [unshift(target) for target in (-16384, -8192, 8192, 16384)
+                   if low <= unshift(target) <= high]
+        value = (rng.choice(choices), rng.choice(choices + [0]))
+        return [value] * POINTS
+    if kind == 'turn' and shift == 0:
+        return turn_probe(inverse)
+    if kind == 'aligned' and shift <= 0:
+        return aligned_line(rng, inverse)
     samples = [(0, 0)] * POINTS
     if kind == 'impulse':
         samples[rng.randrange(POINTS)] = (rng.choice((low, high)),
@@ -70,6 +84,61 @@ def representable(samples, inverse):
         model.stage_pair(data, span, block, inverse, True)
     model.butterfly(data, 1)
     return fits(data)
+
+
+def turn_probe(inverse):
+    """Differences of -32768 in the first pair's quarter turn."""
+    samples = [(0, 0)] * POINTS
+    for position in range(8, 16):
+        if inverse:
+            samples[position] = (0, -32768)
+            samples[position + 16] = (0, 32767)
+        else:
+            samples[position] = (-32768, 0)
+            samples[position + 16] = (32767, 0)
+    return samples
+
+
+def w8_inputs(samples, inverse):
+    data = list(samples)
+    model.stage_pair(data, 16, 32, inverse, True)
+    model.stage_pair(data, 4, 8, inverse, False)
+    return data
+
+
+def aligned_line(rng, inverse):
+    """Full-scale parts signed so that one W8 product saturates.
+
+    The signs follow the impulse responses at a position whose W8 exponent
+    is odd, where the product is 23170 times the sum or the difference of
+    the parts.
+    """
+    target = rng.choice([p for p in range(POINTS) if p % 8 in (5, 7)])
+    sense = rng.choice((1, -1))
+    samples = []
+    for position in range(POINTS):
+        parts = []
+        for unit in ((32767, 0), (0, 32767)):
+            impulse = [(0, 0)] * POINTS
+            impulse[position] = unit
+            real, imag = w8_inputs(impulse, inverse)[target]
+            parts.append(32767 if (real + sense * imag) >= 0 else -32767)
+        samples.append(tuple(parts))
+    return samples
+
+
+def adversarial_weights(results):
+    """Full-scale weights that push each real part towards saturation.
+
+    A positive real part is driven up and a negative one down.
+    """
+    weights = []
+    for real, imag in results:
+        if real >= 0:
+            weights.append((32767, -32768 if imag >= 0 else 32767))
+        else:
+            weights.append((32767, 32767 if imag >= 0 else -32768))
+    return weights
 
 
 def random_weight(rng):
@@ -142,11 +211,14 @@ def main():
             lines = [rng.randrange(POINTS) for _ in range(count)]
         outputs = []
         for line in lines:
-            samples = line_samples(rng, shift)
+            samples = line_samples(rng, shift, bool(inverse))
             while not representable([model.apply_shift(value, shift)
                                      for value in samples], bool(inverse)):
-                samples = line_samples(rng, shift)
+                samples = line_samples(rng, shift, bool(inverse))
             weights = [random_weight(rng) for _ in range(POINTS)]
+            if mode == 2 and rng.random() < 0.3:
+                plain = line_results(samples, line, weights, (inverse, 0, shift))
+                weights = adversarial_weights(plain)
             results = line_results(samples, line, weights, settings)
             line_words.append(line)
             sample_words.extend(pack(value) for value in samples)
@@ -154,8 +226,15 @@ def main():
             expected_words.extend(pack(value) for value in results)
             outputs.extend(results)
 
-        # A second clear lands on a random output of the pass
-        clear_at = rng.randrange(len(outputs)) if rng.random() < 0.5 else 0
+        # A second clear lands on a random output of the pass, or on the one
+        # after its largest, which a clear taken a cycle late would keep
+        sizes = [max(model.magnitude(real), model.magnitude(imag))
+                 for real, imag in outputs]
+        clear_at = 0
+        if rng.random() < 0.5:
+            clear_at = rng.randrange(len(outputs))
+        elif sizes.index(max(sizes)) + 1 < len(outputs):
+            clear_at = sizes.index(max(sizes)) + 1
         peak = 0
         for real, imag in outputs[clear_at:]:
             peak = max(peak, model.magnitude(real), model.magnitude(imag))

@@ -33,36 +33,18 @@ module lce_mac #(
   // Operand register
   // ==========================================================================
 
-  // The weight is registered as its four radix-4 Booth digits, each
-  // selecting 0, 1 or 2 times the operand, negated for a negative digit
   logic [7:0] weight_in;
-  logic [8:0] booth;
-  logic [2:0] triple;
-  logic [3:0] digit_negative;
-  logic [3:0] digit_single;
-  logic [3:0] digit_double;
-  logic [3:0] negative;
-  logic [3:0] single;
-  logic [3:0] double;
+  logic [7:0] weight;
 
   always_comb begin
-    if (slot_in < 4'd12)
-      weight_in = weights[8 * slot_in +: 8];
-    else
-      weight_in = 8'd0;
-
-    booth = {weight_in, 1'b0};
-
-    for (int j = 0; j < 4; j++) begin
-      triple            = booth[2 * j +: 3];
-      digit_negative[j] = triple[2];
-      digit_single[j]   = triple[1] ^ triple[0];
-      digit_double[j]   = (triple == 3'b100) || (triple == 3'b011);
-    end
+    weight_in = '0;
+    for (int s = 0; s < 12; s++)
+      weight_in = weight_in | (slot_in == 4'(s) ? weights[8 * s +: 8] : 8'd0);
   end
 
   always_ff @(posedge clk) begin
-    slot <= slot_in;
+    slot   <= slot_in;
+    weight <= weight_in;
 
     if (slot_in == PROJECT_A)
       operand <= activation_a;
@@ -70,41 +52,43 @@ module lce_mac #(
       operand <= activation_b;
     else
       operand <= operand_in;
-
-    negative <= digit_negative;
-    single   <= digit_single;
-    double   <= digit_double;
   end
 
   // ==========================================================================
   // Booth rows
   // ==========================================================================
 
-  // A negative row is inverted and its +1 goes in a fifth row. Each row
+  // Radix-4 digits of the weight select 0, 1 or 2 times the operand. A
+  // negative row is inverted and its +1 goes in a fifth row. Each row
   // carries its sign inverted instead of sign extension, and the fifth row
   // holds the constant that this leaves, -(2^16 + 2^18 + 2^20 + 2^22).
   localparam logic [25:0] SIGN_CONSTANT = 26'h3AB0000;
 
+  logic [8:0]  booth;
+  logic [2:0]  triple;
   logic [16:0] multiple;
   logic [25:0] rows [5];
 
   always_comb begin
+    booth   = {weight, 1'b0};
     rows[4] = SIGN_CONSTANT;
 
     for (int j = 0; j < 4; j++) begin
-      if (single[j])
+      triple = booth[2 * j +: 3];
+
+      if (triple[1] ^ triple[0])
         multiple = {operand[15], operand};
-      else if (double[j])
+      else if (triple == 3'b100 || triple == 3'b011)
         multiple = {operand, 1'b0};
       else
         multiple = '0;
 
-      if (negative[j])
+      if (triple[2])
         multiple = ~multiple;
 
       multiple[16]   = ~multiple[16];
       rows[j]        = 26'(multiple) << (2 * j);
-      rows[4][2 * j] = negative[j];
+      rows[4][2 * j] = triple[2];
     end
   end
 

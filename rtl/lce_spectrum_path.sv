@@ -46,30 +46,15 @@ module lce_spectrum_path
   // ==========================================================================
 
   // Bin m of lane l goes to slot (m * LANES + l) mod 4 of word
-  // (m * LANES + l) / 4, the order in which frame pass 2 reads them.
-  logic                               capture;
-  logic [9:0]                         result_slot;
-  logic [3:0][COMPLEX_W-1:0]          collect;
-  logic                               word_valid;
-  logic [SPECTRUM_ADDR_W-1:0]         word_address;
+  // (m * LANES + l) / 4, the order in which frame pass 2 reads them. The
+  // word collects in the port register and is written with its last slot.
+  logic       capture;
+  logic [9:0] result_slot;
+  logic       word_done;
 
   assign capture     = write_bins & result_valid & advance;
   assign result_slot = 10'(result_sequence) << LANE_BITS;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      word_valid <= 1'b0;
-    else
-      word_valid <= capture & result_slot[1:0] == 2'(4 - LANES);
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      word_address <= result_slot[9:2];
-      for (int lane = 0; lane < LANES; lane++)
-        collect[result_slot[1:0] + 2'(lane)] <= result_data[lane];
-    end
-  end
+  assign word_done   = result_slot[1:0] == 2'(4 - LANES);
 
   // ==========================================================================
   // Read requests, stage A
@@ -109,11 +94,13 @@ module lce_spectrum_path
   for (genvar bank = 0; bank < 2; bank++) begin : port
 
     logic write_taps;
+    logic collect;
     logic write_word;
     logic read_request;
 
     assign write_taps   = tap_write & generator_bank == 1'(bank);
-    assign write_word   = word_valid & filter_bank == 1'(bank);
+    assign collect      = capture & filter_bank == 1'(bank);
+    assign write_word   = collect & word_done;
     assign read_request = fetch & spectrum_bank == 1'(bank);
 
     // A read waits in the register while the pipeline stalls, a write is
@@ -137,16 +124,21 @@ module lce_spectrum_path
       if (write_taps)
         address[bank] <= {2'b00, tap_address};
       else if (write_word)
-        address[bank] <= word_address;
+        address[bank] <= result_slot[9:2];
       else if (advance & read_request)
         address[bank] <= read_address;
     end
 
     always_ff @(posedge clk) begin
-      if (write_taps)
+      if (write_taps) begin
         write_data[bank] <= tap_data;
-      else if (write_word)
-        write_data[bank] <= collect;
+      end else if (collect) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          logic [1:0] bin;
+          bin = result_slot[1:0] + 2'(lane);
+          write_data[bank][COMPLEX_W*bin +: COMPLEX_W] <= result_data[lane];
+        end
+      end
     end
 
     assign read_enable[bank]  = port_enable[bank] & !port_write[bank] & advance;

@@ -53,6 +53,7 @@ synth:
 sta: synth
 	cd $(ROOT) && openroad -no_init -exit -threads 4 tests/unit/generator/sta_generator.tcl \
 	  | tee $(BUILD)/synth/sta.log
+	grep -q '^TIMING PASS' $(BUILD)/synth/sta.log
 
 clean:
 	rm -rf $(BUILD)

@@ -19,7 +19,8 @@ link_design lce_generator
 
 # The 1.0 GHz clock less 240 ps of uncertainty leaves about 600 ps of logic
 # between clock-to-output and setup at the slow corner.
-create_clock -name clk -period 1000 [get_ports clk]
+set period [expr {[info exists ::env(GENERATOR_PERIOD)] ? $::env(GENERATOR_PERIOD) : 1000}]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty 240 [get_clocks clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
@@ -45,4 +46,10 @@ estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count 12 -format end -digits 1
 report_checks -path_delay max -fields {fanout} -digits 1
-report_worst_slack -max -digits 1
+
+set slack [worst_slack -max]
+if {$slack < 0} {
+  puts [format "TIMING FAIL worst slack %.1f ps" $slack]
+  exit 1
+}
+puts [format "TIMING PASS worst slack %.1f ps" $slack]

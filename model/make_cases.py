@@ -447,7 +447,10 @@ def special():
     for position in range(1, tiny.beats * 4, 13):
         tiny.x2[position] = rng.choice((0x0011, 0x8000))
     tiny.evaluate()
-    case.add_segment([tiny])
+    silent = plain_channel(rng, 'all-zero products', weights, 20, FRAME_BEATS)
+    silent.v = [rng.choice((0x0000, 0x8000)) for _ in silent.v]
+    silent.evaluate()
+    case.add_segment([tiny, silent])
 
     # Products near 2**-124 through a gain of one half convert below the
     # smallest normal BF16 and flush to zero.
@@ -473,6 +476,9 @@ def special():
                   if word & 0x7FFF == 0x7F80]
     if not infinities:
         raise AssertionError('special: no output overflows')
+    if any(word & 0x7FFF for _, data in silent.outputs
+           for word in model.unpack_samples(data)):
+        raise AssertionError('special: all-zero products give a result')
     flushed = [word for _, data in underflow.outputs
                for word in model.unpack_samples(data) if not word & 0x7FFF]
     if not flushed:

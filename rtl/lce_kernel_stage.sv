@@ -36,22 +36,22 @@ module lce_kernel_stage #(
   // Halving sums round half to even. The rounding increment of a sum fits
   // the adder's carry-in. That of a difference can reach two, so it enters
   // through one carry-save level.
-  function automatic logic [15:0] half_sum(input logic [15:0] top, input logic [15:0] bottom);
+  function automatic logic [15:0] half_sum(input logic [15:0] upper, input logic [15:0] lower);
     logic carry;
-    carry    = (top[0] & bottom[0]) | ((top[0] ^ bottom[0]) & (top[1] ^ bottom[1]));
-    half_sum = {top[15], top[15:1]} + {bottom[15], bottom[15:1]} + 16'(carry);
+    carry    = (upper[0] & lower[0]) | ((upper[0] ^ lower[0]) & (upper[1] ^ lower[1]));
+    half_sum = {upper[15], upper[15:1]} + {lower[15], lower[15:1]} + 16'(carry);
   endfunction
 
-  function automatic logic [15:0] half_difference(input logic [15:0] top, input logic [15:0] bottom);
+  function automatic logic [15:0] half_difference(input logic [15:0] upper, input logic [15:0] lower);
     logic        carry;
     logic        odd;
     logic [15:0] first;
     logic [15:0] second;
     logic [15:0] third;
-    carry  = top[0] | ~bottom[0];
-    odd    = (top[0] ^ bottom[0]) & (top[1] ^ ~bottom[1] ^ carry);
-    first  = {top[15], top[15:1]};
-    second = ~{bottom[15], bottom[15:1]};
+    carry  = upper[0] | ~lower[0];
+    odd    = (upper[0] ^ lower[0]) & (upper[1] ^ ~lower[1] ^ carry);
+    first  = {upper[15], upper[15:1]};
+    second = ~{lower[15], lower[15:1]};
     third  = {14'd0, carry & odd, carry ^ odd};
     half_difference = (first ^ second ^ third) + (((first & second) | (first & third) | (second & third)) << 1);
   endfunction

@@ -95,10 +95,10 @@ module lce_kernel_w8 (
   // its shift, and the ones are gathered in the last row.
   localparam int WIDTH = 33;
 
-  function automatic logic [WIDTH-1:0] term(input logic [17:0] operand, input logic negative, input int shift);
+  function automatic logic [WIDTH-1:0] term(input logic [17:0] operand, input logic negative, input int offset);
     logic [WIDTH-1:0] extended;
     extended = WIDTH'($signed(operand));
-    term     = (negative ? ~extended : extended) << shift;
+    term     = (negative ? ~extended : extended) << offset;
   endfunction
 
   function automatic logic [2 * WIDTH - 1:0] compress(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);

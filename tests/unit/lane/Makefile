@@ -37,24 +37,30 @@ $(BUILD)/obj/Vlce_lane_tb: $(RTL) $(BENCH)
 	  -Wno-fatal -Wno-lint -Wno-style --top-module lce_lane_tb \
 	  --Mdir $(BUILD)/obj $(RTL) $(BENCH)
 
+# One run without stalls and one with a third of the cycles stalled. A run
+# passes only on its BENCH PASS line.
 run: vectors bench
-	cd $(ROOT) && $(BUILD)/obj/Vlce_lane_tb +vectors=$(BUILD) +stall=0 \
-	  +verilator+rand+reset+2 +verilator+seed+$(SEED)
-	cd $(ROOT) && $(BUILD)/obj/Vlce_lane_tb +vectors=$(BUILD) +stall=35 \
-	  +verilator+rand+reset+2 +verilator+seed+$(SEED)
+	for stall in 0 35; do \
+	  (cd $(ROOT) && $(BUILD)/obj/Vlce_lane_tb +vectors=$(BUILD) +stall=$$stall \
+	    +verilator+rand+reset+2 +verilator+seed+$(SEED)) | tee $(BUILD)/run_$$stall.log; \
+	  grep -q '^BENCH PASS' $(BUILD)/run_$$stall.log || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Synthesis estimate
 # ----------------------------------------------------------------------------
 
-synth:
-	mkdir -p $(BUILD)/synth
-	cd $(ROOT) && yosys -q -c tests/unit/lane/synth_lane.tcl \
-	  -l $(BUILD)/synth/yosys.log
+VT ?= RVT
 
-sta: synth
-	cd $(ROOT) && sta -no_init -exit tests/unit/lane/sta_lane.tcl \
-	  | tee $(BUILD)/synth/sta.log
+synth:
+	mkdir -p $(BUILD)/synth_$(VT)
+	cd $(ROOT) && LANE_VT=$(VT) yosys -q -c tests/unit/lane/synth_lane.tcl \
+	  -l $(BUILD)/synth_$(VT)/yosys.log
+
+sta:
+	cd $(ROOT) && LANE_VT=$(VT) sta -no_init -exit tests/unit/lane/sta_lane.tcl \
+	  > $(BUILD)/synth_$(VT)/sta.log
+	grep -E '^(wns|tns)' $(BUILD)/synth_$(VT)/sta.log
 
 clean:
 	rm -rf $(BUILD)

@@ -159,24 +159,6 @@ module lce_lane_tb;
     end
   endtask
 
-  task automatic advance_idle(input int count);
-    int target;
-    target = advances + count;
-    while (advances < target) begin
-      @(negedge clk);
-      scramble();
-      in_first = 1'b0;
-      if ($urandom_range(99) >= stall) begin
-        in_valid   = 1'b0;
-        weight     = weight_at.exists(advances) ? weight_at[advances] : $urandom;
-        peak_clear = 1'b0;
-        tick(1'b1);
-      end else begin
-        tick(1'b0);
-      end
-    end
-  endtask
-
   task automatic flush(input int count);
     logic step;
     for (int i = 0; i < count; i++) begin
@@ -191,6 +173,13 @@ module lce_lane_tb;
       end
       tick(step);
     end
+  endtask
+
+  task automatic advance_idle(input int count);
+    int target;
+    target = advances + count;
+    while (advances < target)
+      flush(1);
   endtask
 
   initial begin

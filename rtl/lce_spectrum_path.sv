@@ -129,14 +129,18 @@ module lce_spectrum_path
         address[bank] <= read_address;
     end
 
+    // Every slot is written at a constant position, because Yosys turns a
+    // part-select write at a variable position into a select at a negative
+    // offset, which a Verilator build of the netlist reads as offset zero.
     always_ff @(posedge clk) begin
       if (write_taps) begin
         write_data[bank] <= tap_data;
       end else if (collect) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          logic [1:0] bin;
-          bin = result_slot[1:0] + 2'(lane);
-          write_data[bank][COMPLEX_W*bin +: COMPLEX_W] <= result_data[lane];
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (result_slot[1:0] + 2'(lane) == 2'(slot))
+              write_data[bank][COMPLEX_W*slot +: COMPLEX_W] <= result_data[lane];
+          end
         end
       end
     end

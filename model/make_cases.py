@@ -460,7 +460,18 @@ def special():
     underflow = Channel('output underflow',
                         model.Descriptor([127] + [0] * 15, 32767, 8),
                         small, [0x2100] * samples, [ONE] * samples, weights)
-    case.add_segment([underflow])
+
+    # Sparse products of the smallest normal exponent through one small tap
+    # put the whole frame below the BF16 range.
+    sparse = [0] * samples
+    for position in range(0, samples, 37):
+        sparse[position] = 1 << 7 | rng.randint(0, 0x7F)
+    vanishing = Channel('whole frame below the BF16 range',
+                        model.Descriptor([4] + [0] * 15, 32767, 1),
+                        sparse, [ONE] * samples, [ONE] * samples, weights)
+    if vanishing.result.frames[0].exponent > -142:
+        raise AssertionError('special: the sparse frame stays in range')
+    case.add_segment([underflow, vanishing])
 
     expected = [{'NONFINITE'}, {'NONFINITE'}, {'OVERFLOW'}, set(), set()]
     for channels, flags in zip(case.segments, expected):
@@ -479,7 +490,8 @@ def special():
     if any(word & 0x7FFF for _, data in silent.outputs
            for word in model.unpack_samples(data)):
         raise AssertionError('special: all-zero products give a result')
-    flushed = [word for _, data in underflow.outputs
+    flushed = [word for channel in (underflow, vanishing)
+               for _, data in channel.outputs
                for word in model.unpack_samples(data) if not word & 0x7FFF]
     if not flushed:
         raise AssertionError('special: no output underflows')

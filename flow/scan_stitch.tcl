@@ -122,6 +122,10 @@ foreach inst [$block getInsts] {
         continue
     }
 
+    if {![$inst isPlaced]} {
+        error "scan_stitch: $name is not placed"
+    }
+
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL"} {
         error "scan_stitch: $name has no clock"

@@ -27,7 +27,7 @@ SCAN_FLOP     = re.compile(r"^SDFH")
 BUFFER        = re.compile(r"^(BUF|HB)")
 INVERTER      = re.compile(r"^INV")
 CLOCK_GATE    = re.compile(r"^ICG")
-SEQUENTIAL    = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+SEQUENTIAL    = re.compile(r"^(SDF|DFF)")
 FIRST_STAGE   = re.compile(r"\.first_stage\b")
 SCAN_IN       = re.compile(r"scan_in\[\d+\]")
 SCAN_OUT      = re.compile(r"scan_out\[\d+\]")
@@ -113,11 +113,12 @@ class Clocks:
         key = net.getName()
         if key not in self.cache:
             source, inversions = trace_back(net, True)
-            if isinstance(source, odb.dbBTerm):
-                edge = "rise" if inversions % 2 == 0 else "fall"
-                self.cache[key] = f"{source.getName()}" if edge == "rise" else f"{source.getName()} ({edge})"
-            else:
+            if not isinstance(source, odb.dbBTerm):
                 self.cache[key] = None
+            elif inversions % 2:
+                self.cache[key] = source.getName() + " falling"
+            else:
+                self.cache[key] = source.getName()
         return self.cache[key]
 
 

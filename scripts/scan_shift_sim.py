@@ -21,7 +21,7 @@ LIB_DIR   = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
 LIB_GROUP = ["SIMPLE", "AO", "OA", "INVBUF", "SEQ"]
 VT_SUFFIX = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
-# Extra flops shifted beyond each chain
+# Bits shifted in beyond each chain's length
 MARGIN    = 16
 THREADS   = 4
 

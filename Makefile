@@ -42,12 +42,14 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RTL_FILES  = $(sort $(wildcard $(LCE_RTL_DIR)/*.sv))
 FLOW_FILES = flow/config.mk flow/layer_rc.tcl
-SDC_FILES  = constraints/lce_func.sdc
+FLOW_SDC   = flow/lce_flow.sdc
+SDC_FILES  = $(FLOW_SDC) constraints/lce_func.sdc
 
 SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_FILES)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_FILES) $(SDC_FILES) \
                    flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES)
+PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES) \
+                   flow/pre_resize.tcl
 
 # A stage runs again only when the hash of its inputs and settings moves.
 # The .want file is rewritten only when its content changes, so its date
@@ -79,7 +81,7 @@ $(STAMPS)/floorplan.want: $(STAMPS)/synth.done FORCE
 # The SDC is copied in afresh so that a constraint change needs no synthesis
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.want
 	$(ORFS) clean_floorplan
-	cp $(SDC_FILES) $(RESULTS)/1_synth.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	cp $< $@
 

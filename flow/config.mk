@@ -17,7 +17,7 @@ export VERILOG_FILES ?= $(wildcard $(LCE_RTL_DIR)/*_pkg.sv) \
                         $(filter-out %_pkg.sv,$(sort $(wildcard $(LCE_RTL_DIR)/*.sv)))
 
 # Read again after the tree by the post-CTS hook, when SDC_FILE is unset
-export LCE_SDC  = $(LCE_ROOT)/constraints/lce_func.sdc
+export LCE_SDC  = $(LCE_ROOT)/flow/lce_flow.sdc
 export SDC_FILE = $(LCE_SDC)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -45,8 +45,15 @@ export LAYER_PARASITICS_FILE = $(LCE_ROOT)/flow/layer_rc.tcl
 export SYNTH_HDL_FRONTEND     = slang
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The quarter-wave cosine ROM reads as a 512 x 15 memory, which maps to
+# gates. The flow's limit of 4096 bits is meant for storage.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+# Yosys 0.69 crashes in fsm_extract on the lane and generator state
+# registers, so FSM recoding is left out.
+export SYNTH_ARGS             = -noabc -nofsm
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -80,9 +87,10 @@ export IO_PLACER_V       = M5
 # Placement
 # ----------------------------------------------------------------------------
 
-export GPL_TIMING_DRIVEN     = 1
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY         = 0.60
+export PLACE_DENSITY          = 0.60
+export PRE_RESIZE_TCL         = $(LCE_ROOT)/flow/pre_resize.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

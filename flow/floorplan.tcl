@@ -119,14 +119,18 @@ place_sram $spectrum1 $spectrum1_x $spectrum_y R0
 
 # Bank stacks either side of the network band. The lower bank of each
 # stack is mirrored, so all four read-data groups meet at the core's middle.
+# It sits one M4 pitch below the upper bank, because track snapping may
+# move either by half a pitch.
 set middle_x    [expr {($core_lx + $core_ux) / 2.0}]
 set middle_y    [snap [expr {($core_ly + $core_uy) / 2.0}] $row_height]
 set west_bank_x [snap [expr {$middle_x - $::env(LCE_NETWORK_BAND) / 2.0 - $bank_width}] $site_width]
 set east_bank_x [snap [expr {$middle_x + $::env(LCE_NETWORK_BAND) / 2.0}] $site_width]
-set lower_bank_y [expr {$middle_y - $bank_height}]
-place_sram $bank0 $west_bank_x $middle_y     MY
+place_sram $bank0 $west_bank_x $middle_y MY
+place_sram $bank2 $east_bank_x $middle_y R0
+
+set m4_pitch     [microns [[[[ord::get_db] getTech] findLayer M4] getPitch]]
+set lower_bank_y [expr {[microns [[$bank0 getBBox] yMin]] - $bank_height - $m4_pitch}]
 place_sram $bank1 $west_bank_x $lower_bank_y R180
-place_sram $bank2 $east_bank_x $middle_y     R0
 place_sram $bank3 $east_bank_x $lower_bank_y MX
 
 # ----------------------------------------------------------------------------

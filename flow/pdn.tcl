@@ -21,15 +21,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.52  -spacing 2.0   -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.52  -spacing 2.0   -pitch 21.6 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The default via arrays of the stack break the V6 spacing rule, and those
-# between M8 and M9 break the GDS wire check, so both get a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The M5 to M8 stacks are held to six rows of cuts, so their M6 pads stay
+# under the 640 nm width limit of M6, and their V6 cuts are spread for the
+# V6 spacing rule. At a strap width of 1.52 um and this pitch the M8 to
+# M9 array comes out in whole 40 nm cuts, as the V8 width rule wants.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -45,4 +47,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro \
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6 -max_columns 2

@@ -15,6 +15,9 @@ if {$scan_enable eq "NULL"} {
 # Swap DFFHQN for SDFH of the same drive and threshold
 # ----------------------------------------------------------------------------
 
+# Synchronizer first stages stay plain, so that no chain can reach one
+set first_stage {_sync\.first_stage}
+
 # dbInst swapMaster refuses masters with more pins, so each flop is built
 # again under its own name. SI takes the flop's own QN until the chains are
 # stitched, which keeps every SI net local and adds no tie or long net.
@@ -22,6 +25,9 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+        continue
+    }
+    if {[regexp $first_stage [$inst getName]]} {
         continue
     }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -52,13 +58,19 @@ foreach inst [$block getInsts] {
 # Report
 # ----------------------------------------------------------------------------
 
+set kept  0
 set plain 0
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF[HL]Q} [[$inst getMaster] getName]]} {
+    if {![regexp {^DFF[HL]Q} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp $first_stage [$inst getName]]} {
+        incr kept
+    } else {
         incr plain
     }
 }
-puts "scan_swap: $swapped flops swapped, $plain plain flops left"
+puts "scan_swap: $swapped flops swapped, $kept synchronizer first stages kept"
 if {$plain > 0} {
-    error "scan_swap: $plain flops have no scan twin"
+    error "scan_swap: $plain flops are neither swapped nor synchronizer first stages"
 }

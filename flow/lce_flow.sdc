@@ -1,0 +1,9 @@
+# ============================================================================
+# lce_flow.sdc  Flow constraints, functional with scan_en free
+# ============================================================================
+
+source $::env(LCE_ROOT)/constraints/lce_func.sdc
+
+# The flow times scan_en free, so that repair buffers its net to every scan
+# flop and the shift paths get hold repair. Sign-off holds it per mode.
+unset_case_analysis [get_ports scan_en]

@@ -127,13 +127,11 @@ def main():
     if not routed:
         if not args.estimate:
             fail("no network net has routed wires, so routed length cannot be judged")
-        ratios = []
-        for net in nets:
-            points = pin_points(net)
-            if hpwl(points) > 0:
-                ratios.append(steiner(flute, points) / hpwl(points))
-        total = sum(steiner(flute, pin_points(net)) for net in nets) / micron
-        print(f"estimate_steiner_um    {total:.1f}")
+        lengths = [(steiner(flute, pin_points(net)), hpwl(pin_points(net))) for net in nets]
+        ratios = [tree / box for tree, box in lengths if box > 0]
+        print(f"estimate_steiner_um    {sum(tree for tree, _ in lengths) / micron:.1f}")
+        print(f"estimate_hpwl_um       {sum(box for _, box in lengths) / micron:.1f}")
+        print(f"estimate_median_um     {statistics.median(tree for tree, _ in lengths) / micron:.1f}")
         print(f"estimate_steiner_hpwl  {statistics.median(ratios):.3f}")
         print("check_network_length: ESTIMATE from pin positions only, the limit is not judged", flush=True)
         return

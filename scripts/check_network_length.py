@@ -20,8 +20,8 @@ FLUTE_ACCURACY = 3
 
 # The network is every net with a pin on a bank's address, data or mask
 # pins, and every net into the D pin of a lane's input data register
-# (lanes[l].u_lane.input_data, fed by the read rotation). A net with
-# fewer than two pins has no length and is left out.
+# (lanes[l].u_lane.input_data, fed by the read rotation). A net whose pins
+# all lie on one point has no Steiner length and is left out.
 BANK = re.compile(r"^u_bank[0-3]\.u_macro$")
 BANK_PINS = re.compile(r"^(rdata_out|raddr_in|waddr_in|wdata_in|wmask_in)\[\d+\]$")
 LANE_INPUT = re.compile(r"^lanes\[(\d+)\]\.u_lane\.input_data\[\d+\]")
@@ -64,7 +64,7 @@ def network_nets(block):
     if not lanes or any(count != LANE_WIDTH for count in lanes.values()):
         fail(f"lane input registers per lane {lanes or 'none'}, expected {LANE_WIDTH} in each")
 
-    return [net for net in nets.values() if len(pin_points(net)) >= 2], len(lanes)
+    return list(nets.values()), len(lanes)
 
 
 def pin_points(net):
@@ -86,6 +86,8 @@ def pin_points(net):
 # ----------------------------------------------------------------------------
 
 def steiner(flute, points):
+    if len(points) < 2:
+        return 0
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
     return flute.flute(xs, ys, FLUTE_ACCURACY).length
@@ -113,10 +115,12 @@ def main():
     block = db.getChip().getBlock()
     micron = block.getDbUnitsPerMicron()
 
-    nets, lanes = network_nets(block)
-    if not nets:
-        fail("no transpose-network net has two pins")
     flute = stt.Flute()
+    nets, lanes = network_nets(block)
+    trees = {net.getName(): steiner(flute, pin_points(net)) for net in nets}
+    nets = [net for net in nets if trees[net.getName()] > 0]
+    if not nets:
+        fail("no transpose-network net has a Steiner length above zero")
 
     routed = [net for net in nets if net.getWire() is not None]
     print(f"network_lanes          {lanes}")
@@ -127,7 +131,7 @@ def main():
     if not routed:
         if not args.estimate:
             fail("no network net has routed wires, so routed length cannot be judged")
-        lengths = [(steiner(flute, pin_points(net)), hpwl(pin_points(net))) for net in nets]
+        lengths = [(trees[net.getName()], hpwl(pin_points(net))) for net in nets]
         ratios = [tree / box for tree, box in lengths if box > 0]
         print(f"estimate_steiner_um    {sum(tree for tree, _ in lengths) / micron:.1f}")
         print(f"estimate_hpwl_um       {sum(box for _, box in lengths) / micron:.1f}")
@@ -139,14 +143,7 @@ def main():
     # Routed database
     if len(routed) != len(nets):
         fail(f"{len(nets) - len(routed)} of {len(nets)} network nets have no wires")
-    ratios = []
-    for net in nets:
-        length = steiner(flute, pin_points(net))
-        if length > 0:
-            ratios.append((net.getWire().getLength() / length, net.getName()))
-    if not ratios:
-        fail("no network net has a Steiner length above zero")
-    ratios.sort()
+    ratios = sorted((net.getWire().getLength() / trees[net.getName()], net.getName()) for net in nets)
     median = statistics.median(ratio for ratio, _ in ratios)
     routed_um = sum(net.getWire().getLength() for net in nets) / micron
     print(f"network_routed_um      {routed_um:.1f}")

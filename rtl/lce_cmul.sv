@@ -48,8 +48,8 @@ module lce_cmul (
     recode.two      = (code == 3'b011) || (code == 3'b100);
   endfunction
 
-  digit_t digit_real [8];
-  digit_t digit_imag [8];
+  digit_t [7:0] digit_real;
+  digit_t [7:0] digit_imag;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
@@ -135,7 +135,9 @@ module lce_cmul (
   logic [WIDTH-1:0] partial [2][4];
 
   always_ff @(posedge clk) begin
-    partial <= level4;
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 4; i++)
+        partial[c][i] <= level4[c][i];
   end
 
   // 4 rows to 2
@@ -152,7 +154,9 @@ module lce_cmul (
   logic [WIDTH-1:0] pair_q [2][2];
 
   always_ff @(posedge clk) begin
-    pair_q <= pair;
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 2; i++)
+        pair_q[c][i] <= pair[c][i];
   end
 
   // ==========================================================================

@@ -149,7 +149,9 @@ module lce_kernel_w8 (
   logic [WIDTH-1:0] pair_q [2][2];
 
   always_ff @(posedge clk) begin
-    pair_q <= pair;
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 2; i++)
+        pair_q[c][i] <= pair[c][i];
   end
 
   // ==========================================================================

@@ -60,10 +60,12 @@ module lce_network
   // Read addresses
   // ==========================================================================
 
-  logic [1:0]                  read_base;
-  logic [BANKS-1:0][7:0]       lane_slot;
-  logic [BANKS-1:0]            lane_enable;
-  logic [BANKS-1:0][7:0]       drain_slot;
+  logic [1:0]                        read_base;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] lane_address;
+  logic [BANKS-1:0]                  lane_half;
+  logic [BANKS-1:0]                  lane_enable;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] drain_address;
+  logic [BANKS-1:0]                  drain_half;
 
   // Lane l reads bank (base + l) mod 4
   assign read_base = read_line[1:0] + read_position[1:0];
@@ -76,9 +78,9 @@ module lce_network
       line              = read_line | 5'(lane);
       lane_enable[bank] = bank_read & 3'(lane) < 3'(LANES);
       if (read_rows)
-        lane_slot[bank] = slot(line, read_position, parity);
+        {lane_address[bank], lane_half[bank]} = slot(line, read_position, parity);
       else
-        lane_slot[bank] = slot(read_position, line, parity);
+        {lane_address[bank], lane_half[bank]} = slot(read_position, line, parity);
     end
   end
 
@@ -86,8 +88,8 @@ module lce_network
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [1:0] sample;
-      sample           = 2'(bank) - drain_row[1:0];
-      drain_slot[bank] = slot(drain_row, {drain_quad, sample}, drain_parity);
+      sample                                  = 2'(bank) - drain_row[1:0];
+      {drain_address[bank], drain_half[bank]} = slot(drain_row, {drain_quad, sample}, drain_parity);
     end
   end
 
@@ -120,17 +122,13 @@ module lce_network
 
   always_ff @(posedge clk) begin
     if (drain_read) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        read_address[bank] <= drain_slot[bank][7:1];
-        half_select[bank]  <= drain_slot[bank][0];
-      end
-      rotation <= BANKS'(1) << drain_row[1:0];
+      read_address <= drain_address;
+      half_select  <= drain_half;
+      rotation     <= BANKS'(1) << drain_row[1:0];
     end else if (advance) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        read_address[bank] <= lane_slot[bank][7:1];
-        half_select[bank]  <= lane_slot[bank][0];
-      end
-      rotation <= BANKS'(1) << read_base;
+      read_address <= lane_address;
+      half_select  <= lane_half;
+      rotation     <= BANKS'(1) << read_base;
     end
   end
 
@@ -156,8 +154,11 @@ module lce_network
   logic [LANES-1:0][COMPLEX_W-1:0] rotated;
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      word[bank] = data_half[bank] ? read_data[bank][63:32] : read_data[bank][31:0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [BANK_DATA_W-1:0] data;
+      data       = read_data[bank];
+      word[bank] = data_half[bank] ? data[63:32] : data[31:0];
+    end
   end
 
   // Lane l and drain sample s take bank (base + l) and (row + s) mod 4
@@ -173,7 +174,7 @@ module lce_network
     drain_data = '0;
     for (int sample = 0; sample < BANKS; sample++)
       for (int bank = 0; bank < BANKS; bank++)
-        drain_data[16*sample +: 16] = drain_data[16*sample +: 16] | (word[bank][15:0] & {16{data_rotation[(bank - sample) & 3]}});
+        drain_data[16*sample +: 16] = drain_data[16*sample +: 16] | (16'(word[bank]) & {16{data_rotation[(bank - sample) & 3]}});
   end
 
   always_comb begin
@@ -230,16 +231,21 @@ module lce_network
   // Stage 2: rotation onto the banks
   // --------------------------------------------------------------------------
 
-  logic [BANKS-1:0][1:0]             bank_lane;
   logic [BANKS-1:0]                  bank_used;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_address;
+  logic [BANKS-1:0]                  bank_half;
+  logic [BANKS-1:0][COMPLEX_W-1:0]   bank_word;
   logic [BANKS-1:0]                  write_half;
   logic [BANKS-1:0][COMPLEX_W-1:0]   write_word;
 
   // Bank b takes lane (b - base) mod 4, if there is such a lane
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_lane[bank] = 2'(bank) - slot_base;
-      bank_used[bank] = 3'(bank_lane[bank]) < 3'(LANES);
+      logic [1:0] lane;
+      lane                                  = 2'(bank) - slot_base;
+      bank_used[bank]                       = 3'(lane) < 3'(LANES);
+      {bank_address[bank], bank_half[bank]} = result_slot[lane[LANE_BITS-1:0]];
+      bank_word[bank]                       = slot_data[lane[LANE_BITS-1:0]];
     end
   end
 
@@ -251,11 +257,9 @@ module lce_network
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      write_address[bank] <= result_slot[bank_lane[bank][LANE_BITS-1:0]][7:1];
-      write_half[bank]    <= result_slot[bank_lane[bank][LANE_BITS-1:0]][0];
-      write_word[bank]    <= slot_data[bank_lane[bank][LANE_BITS-1:0]];
-    end
+    write_address <= bank_address;
+    write_half    <= bank_half;
+    write_word    <= bank_word;
   end
 
   always_comb begin

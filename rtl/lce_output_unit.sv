@@ -280,16 +280,18 @@ module lce_output_unit (
   logic sent_frame_end;
   logic sent;
 
+  // out_tlast goes in the top bit, the only bit of the head that is reset
   lce_skid_buffer #(
-    .WIDTH (66)
+    .WIDTH     (66),
+    .RESET_TOP (1'b1)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_data   ({product_tag.frame_end, product_tag.channel_end, gated}),
+    .in_data   ({product_tag.channel_end, product_tag.frame_end, gated}),
     .in_valid  (product_tag.valid & gate_ready),
     .in_ready  (output_room),
     .hold      (1'b0),
-    .out_data  ({sent_frame_end, out_tlast, out_tdata}),
+    .out_data  ({out_tlast, sent_frame_end, out_tdata}),
     .out_valid (out_tvalid),
     .out_ready (out_tready)
   );

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module lce_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH     = 8,
+  parameter bit RESET_TOP = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -42,7 +43,8 @@ module lce_skid_buffer #(
     end
   end
 
-  // Data
+  // Data. With RESET_TOP set, reset clears the top bit of the head, so a
+  // control flag carried there is known before the first beat.
   always_ff @(posedge clk) begin
     if (head_load & spare_valid)
       out_data <= spare_data;
@@ -50,6 +52,8 @@ module lce_skid_buffer #(
       out_data <= in_data;
     if (!head_load & push)
       spare_data <= in_data;
+    if (RESET_TOP && !rst_n)
+      out_data[WIDTH-1] <= 1'b0;
   end
 
 endmodule

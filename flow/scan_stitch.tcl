@@ -5,12 +5,12 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Clock tracing
+# Tracing
 # ----------------------------------------------------------------------------
 
-# Root port of a clock net, through clock gates and buffers. An inverter or
-# any other driver gives an empty name, so that flop is refused below.
-proc scan_clock_root {net} {
+# Input port behind buffers, and behind clock gates if asked. An inverter or
+# any other driver gives an empty name.
+proc scan_root {net through_gates} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
@@ -28,7 +28,7 @@ proc scan_clock_root {net} {
         }
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
-        if {[regexp {^ICG} $master]} {
+        if {$through_gates && [regexp {^ICG} $master]} {
             set net [[$cell findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             set net [[$cell findITerm A] getNet]
@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
     }
     set net_name [$clock_net getName]
     if {![dict exists $roots $net_name]} {
-        dict set roots $net_name [scan_clock_root $clock_net]
+        dict set roots $net_name [scan_root $clock_net 1]
     }
     set root [dict get $roots $net_name]
     if {![dict exists $domains $root]} {
@@ -182,6 +182,7 @@ if {$scan_enable eq "NULL"} {
     error "scan_stitch: scan_en has no net"
 }
 
+set enable_roots [dict create]
 set chain 0
 foreach entry $chains {
     set in_port  [$block findBTerm "scan_in\[$chain\]"]
@@ -203,8 +204,18 @@ foreach entry $chains {
         $serial disconnect
         $serial connect $previous
 
-        set enable [$flop findITerm SE]
-        if {[$enable getNet] ne $scan_enable} {
+        # The enable may already come through repair buffers
+        set enable     [$flop findITerm SE]
+        set enable_net [$enable getNet]
+        set source     ""
+        if {$enable_net ne "NULL"} {
+            set key [$enable_net getName]
+            if {![dict exists $enable_roots $key]} {
+                dict set enable_roots $key [scan_root $enable_net 0]
+            }
+            set source [dict get $enable_roots $key]
+        }
+        if {$source ne "scan_en"} {
             $enable disconnect
             $enable connect $scan_enable
         }

@@ -20,9 +20,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.52  -spacing 2.0   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.52  -spacing 2.0   -pitch 21.6 -offset 5.4
+
+# With twice these pitches the static drop of the placed design at the slow
+# corner came to 3.6% of the supply, against a limit of 2%. With these it
+# came to 1.2%.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.52  -spacing 2.0   -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.52  -spacing 2.0   -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

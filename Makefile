@@ -114,6 +114,32 @@ test-check-floorplan: $(STAMPS)/place.done
 	$(OPENROAD_PYTHON) tests/floorplan/check_floorplan_test.py $(RESULTS)
 
 # ----------------------------------------------------------------------------
+# Function and CI
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES := 8
+
+.PHONY: bench mutants early own-checks ci
+
+# Testbench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/lce.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
+
+mutants:
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
+
+# Constraints and taps of the placed database
+early: $(STAMPS)/place.done
+	signoff run signoff/lce.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff_early
+
+# Targets that signoff does not measure, on what the placed database allows
+own-checks: $(STAMPS)/place.done
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(RESULTS)/3_place.odb
+	$(MAKE) -C tests/reset4
+
+ci: mutants place check-floorplan test-check-floorplan early own-checks
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 

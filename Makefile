@@ -16,6 +16,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 FLOW_DIR    ?= build/flow
 LCE_RTL_DIR ?= rtl
 NUM_CORES   := 4
+BACK_CORES  := 8
 
 WORK    := $(abspath $(FLOW_DIR))
 RESULTS := $(FLOW_DIR)/results/lce
@@ -29,16 +30,20 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 NO_SCAN_TWIN      := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 DONT_USE_CELLS    := $(PLATFORM_DONT_USE) $(NO_SCAN_TWIN)
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(WORK) \
-        RESULTS_DIR=$(WORK)/results/lce \
-        REPORTS_DIR=$(WORK)/reports/lce \
-        LOG_DIR=$(WORK)/logs/lce \
-        OBJECTS_DIR=$(WORK)/objects/lce \
-        LCE_RTL_DIR=$(abspath $(LCE_RTL_DIR)) \
-        NUM_CORES=$(NUM_CORES) \
-        DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS_CALL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(WORK) \
+            RESULTS_DIR=$(WORK)/results/lce \
+            REPORTS_DIR=$(WORK)/reports/lce \
+            LOG_DIR=$(WORK)/logs/lce \
+            OBJECTS_DIR=$(WORK)/objects/lce \
+            LCE_RTL_DIR=$(abspath $(LCE_RTL_DIR)) \
+            DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Synthesis and placement stay at 4 threads, so that CI keeps its time on a
+# shared machine. The stages from the clock tree on take 8.
+ORFS      := $(ORFS_CALL) NUM_CORES=$(NUM_CORES)
+ORFS_BACK := $(ORFS_CALL) NUM_CORES=$(BACK_CORES)
 
 RTL_FILES  = $(sort $(wildcard $(LCE_RTL_DIR)/*.sv))
 FLOW_FILES = flow/config.mk flow/layer_rc.tcl
@@ -49,18 +54,25 @@ SYNTH_INPUTS     = $(RTL_FILES) $(FLOW_FILES)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOW_FILES) $(SDC_FILES) \
                    flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES) \
-                   flow/pre_resize.tcl
+                   flow/scan_stitch.tcl flow/pre_resize.tcl
+
+BACK_FILES       = $(FLOW_FILES) flow/backend.mk $(SDC_FILES)
+CTS_INPUTS       = $(RESULTS)/3_place.odb $(BACK_FILES) \
+                   flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     = $(RESULTS)/4_cts.odb $(BACK_FILES) \
+                   flow/pre_global_route.tcl
+FINAL_INPUTS     = $(RESULTS)/5_2_route.odb $(BACK_FILES)
 
 # A stage runs again only when the hash of its inputs and settings moves.
 # The .want file is rewritten only when its content changes, so its date
 # stays put while nothing changes, whatever the dates of the inputs.
 define hash_inputs
 	@mkdir -p $(STAMPS)
-	@{ echo '$(DONT_USE_CELLS) $(NUM_CORES) $(abspath $(LCE_RTL_DIR))'; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo '$(DONT_USE_CELLS) $(or $(2),$(NUM_CORES)) $(abspath $(LCE_RTL_DIR))'; sha256sum $(1); } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: synth floorplan place FORCE
+.PHONY: synth floorplan place cts route final FORCE
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -93,6 +105,39 @@ $(STAMPS)/place.done: $(STAMPS)/place.want
 	$(ORFS) do-place
 	cp $< $@
 
+cts:   $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/cts.want: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(CTS_INPUTS),$(BACK_CORES))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.want
+	$(ORFS_BACK) clean_cts
+	$(ORFS_BACK) do-cts
+	cp $< $@
+
+# Global and detailed route, with antenna repair after each
+$(STAMPS)/route.want: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS),$(BACK_CORES))
+
+$(STAMPS)/route.done: $(STAMPS)/route.want
+	$(ORFS_BACK) clean_route
+	$(ORFS_BACK) do-5_1_grt do-5_2_route
+	cp $< $@
+
+# Filler cells, final database and its GDS. 1_synth.v stays the netlist
+# of synthesis, which sign-off reads beside 6_final.odb and 6_final.gds.
+$(STAMPS)/final.want: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(FINAL_INPUTS),$(BACK_CORES))
+
+$(STAMPS)/final.done: $(STAMPS)/final.want
+	$(ORFS_BACK) clean_finish
+	rm -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS_BACK) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS_BACK) do-gds
+	cp $< $@
+
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -123,10 +168,10 @@ SIGNOFF_CORES := 8
 
 # Testbench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/lce.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
+	signoff run signoff/lce.toml --only lock,design,bench,goals -j $(SIGNOFF_CORES) --out build/signoff_bench
 
 mutants:
-	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
+	signoff run signoff/lce.toml --only lock,design,bench,goals,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
 
 # Constraints and taps of the placed database
 early: $(STAMPS)/place.done

@@ -180,9 +180,35 @@ early: $(STAMPS)/place.done
 # Targets that signoff does not measure, on what the placed database allows
 own-checks: $(STAMPS)/place.done
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(RESULTS)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(RESULTS)/3_place.odb --chains $(RESULTS)/scan_chains.txt
 	$(MAKE) -C tests/reset4
 
 ci: mutants place check-floorplan test-check-floorplan early own-checks
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim signoff
+
+# Shift through every chain of the final netlist
+scan-sim: $(STAMPS)/final.done
+	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v \
+	    --chains $(RESULTS)/scan_chains.txt --work build/checks/scan_sim
+
+# Every check runs even when an earlier one fails, and the target fails
+# if any of them did
+signoff: $(STAMPS)/final.done
+	failed=0; \
+	signoff run signoff/lce.toml -j $(SIGNOFF_CORES) --out build/signoff_full || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(RESULTS)/6_final.odb || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(RESULTS)/6_final.odb \
+	    --chains $(RESULTS)/scan_chains.txt || failed=1; \
+	scripts/check_insertion.sh $(RESULTS)/6_final.odb || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_network_length.py $(RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) scan-sim || failed=1; \
+	$(MAKE) -C tests/reset4 || failed=1; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -92,9 +92,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export PRE_RESIZE_TCL         = $(LCE_ROOT)/flow/pre_resize.tcl
 
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
+# Chains are stitched once every flop has its global place, and before
+# repair, so that the scan_en tree and the links are buffered with the rest
+export POST_GLOBAL_PLACE_TCL  = $(LCE_ROOT)/flow/scan_stitch.tcl
 
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
+# Clock tree, routing and finishing are set in their own file, so that a
+# change there leaves synthesis and placement as they are
+include $(LCE_ROOT)/flow/backend.mk

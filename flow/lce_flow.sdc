@@ -13,3 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # launching edge.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9  -hold  -from [get_ports scan_en]
+
+# The crossing bound from clk to cfg_clk also caught scan_en on its way to
+# the cfg_clk chain, and after the tree it asked for 500 ps across the die.
+# scan_en has the shift period there too.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]

@@ -1,6 +1,109 @@
 # ============================================================================
-# post_cts.tcl  Port budgets against the built tree, then repair
+# post_cts.tcl  SRAM clock pins on the tree, then repair
 # ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Register leaves
+# ----------------------------------------------------------------------------
+
+# Clock port behind buffers only, or an empty name
+proc lce_buffered_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} {
+            return ""
+        }
+        set net [[$cell findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# A leaf is a tree buffer's net whose every load is a flop clock pin
+set leaves [dict create clk {} cfg_clk {}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set flops  0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "NULL" || $flops == 0 || $others > 0} {
+        continue
+    }
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set root [lce_buffered_root $net]
+    if {![dict exists $leaves $root]} {
+        continue
+    }
+    set location [[$driver getInst] getLocation]
+    dict lappend leaves $root [list $net [lindex $location 0] [lindex $location 1]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each pin takes the nearest leaf of its own clock, so the SRAM is clocked
+# with the registers around it and needs no balancing of its own
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::lce_macro_clock_pins {
+    lassign $entry inst_name pin_name clock_port
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box   [$iterm getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y     [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set nearest  NULL
+    set shortest inf
+    foreach leaf [dict get $leaves $clock_port] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $shortest} {
+            set shortest $distance
+            set nearest  $net
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "post_cts: no $clock_port leaf for $inst_name/$pin_name"
+    }
+    $iterm connect $nearest
+    puts [format "post_cts: %-24s %-5s on %-28s %6.1f um" $inst_name $pin_name \
+        [$nearest getName] [expr {double($shortest) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival at the registers,
 # which exists only once the tree is built, so the SDC is read again before
@@ -8,8 +111,15 @@
 set ::clock_tree_built 1
 read_sdc $::env(LCE_SDC)
 estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
 
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

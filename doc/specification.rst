@@ -117,6 +117,18 @@ The switch limit is 3,408 cycles at LANES = 2. Both limits are locked goals of
 the sign-off configuration, and the measured figures are given in the run
 records.
 
+The neighbouring blocks are scheduled to the exact times of this
+implementation at LANES = 2, which are given in the following table. The
+workload run of the testbench must measure these figures, and it fails at a
+value of LANES for which no exact times are stated.
+
+=============================  ======
+Figure                         Cycles
+=============================  ======
+``frame_cycles``               2,264
+``channel_switch_cycles``      3,396
+=============================  ======
+
 2.3 Filter generation
 ---------------------
 

@@ -19,6 +19,10 @@ module lce_tb;
   localparam int          FRAME_BEATS      = 128;
   localparam int          HIDDEN_COUNT     = 20;
 
+  localparam int          STATED_LANES     = 2;
+  localparam longint      STATED_FRAME     = 2264;
+  localparam longint      STATED_SWITCH    = 3396;
+
   localparam realtime     CFG_PERIOD       = 4.0;
   localparam realtime     CFG_PHASE        = 1.37;
   localparam realtime     RESET_NS         = 18.0;
@@ -617,6 +621,15 @@ module lce_tb;
       fail($sformatf("frame_cycles %0d exceeds %0d", frame_cycles, frame_limit));
     if (switch_cycles > switch_limit)
       fail($sformatf("channel_switch_cycles %0d exceeds %0d", switch_cycles, switch_limit));
+
+    // Exact figures, on which the neighbours' schedules rest
+    if (lanes != STATED_LANES)
+      fail($sformatf("no exact frame and switch times are stated at LANES = %0d", lanes));
+    if (frame_cycles != STATED_FRAME)
+      fail($sformatf("frame_cycles %0d differs from the stated %0d", frame_cycles, STATED_FRAME));
+    if (switch_cycles != STATED_SWITCH)
+      fail($sformatf("channel_switch_cycles %0d differs from the stated %0d", switch_cycles,
+                     STATED_SWITCH));
   endtask
 
   // Random gaps on both inputs and back-pressure on the output

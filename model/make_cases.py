@@ -316,10 +316,15 @@ def edges():
     reserved = plain_channel(rng, 'one beat, reserved bits', weights, 1, 1)
     reserved.descriptor.reserved = 0x2A5
     reserved.evaluate()
-    case.add_segment([
-        plain_channel(rng, 'partial last frame, look-ahead', weights, 512,
-                      FRAME_BEATS + 37),
-        reserved])
+    # The partial last frame is louder, so its drain command differs from
+    # that of frame 0 in exponent, beat count and last flag.
+    look_ahead = plain_channel(rng, 'partial last frame 36 dB louder, '
+                               'look-ahead', weights, 512, FRAME_BEATS + 37)
+    for position in range(4 * FRAME_BEATS, 4 * look_ahead.beats):
+        look_ahead.v[position] = bf16(64.0 * model.bf16_to_float(
+            look_ahead.v[position]))
+    look_ahead.evaluate()
+    case.add_segment([look_ahead, reserved])
 
     no_taps = plain_channel(rng, 'tap count 0', weights, 0, 40)
     case.add_segment([no_taps])
@@ -344,6 +349,10 @@ def edges():
         found = set().union(*(channel.errors for channel in channels))
         if found != flags:
             raise AssertionError(f'edges: flags {found}, wanted {flags}')
+    frames = look_ahead.result.frames
+    if frames[0].exponent == frames[1].exponent:
+        raise AssertionError('edges: both frames of the look-ahead channel '
+                             'have one exponent')
     if no_taps.result.taps[1:] != [0] * (model.MAX_TAPS - 1):
         raise AssertionError('edges: tap count 0 is not clamped to one tap')
     if many_taps.descriptor.used_count() != model.MAX_TAPS:

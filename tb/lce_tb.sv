@@ -22,6 +22,8 @@ module lce_tb;
   localparam int          STATED_LANES     = 2;
   localparam longint      STATED_FRAME     = 2264;
   localparam longint      STATED_SWITCH    = 3396;
+  localparam int          HOLD_BEATS       = 12;
+  localparam int          HOLD_CYCLES      = 3000;
 
   localparam realtime     CFG_PERIOD       = 4.0;
   localparam realtime     CFG_PHASE        = 1.37;
@@ -152,6 +154,7 @@ module lce_tb;
   int unsigned burst_per_mille      = 0;
   int unsigned burst_longest        = 1;
   int unsigned output_burst         = 0;
+  int          hold_position        = -1;
   int unsigned input_random         = 32'h1234_5679;
   int unsigned x2_random            = 32'h2345_678B;
   int unsigned output_random        = 32'h3456_789D;
@@ -318,6 +321,10 @@ module lce_tb;
     output_random = next_random(output_random);
     if (!ready_on) begin
       out_tready <= 1'b0;
+    end else if (output_position == hold_position) begin
+      hold_position = -1;
+      output_burst  = HOLD_CYCLES - 1;
+      out_tready   <= 1'b0;
     end else if (output_burst > 0) begin
       output_burst = output_burst - 1;
       out_tready <= 1'b0;
@@ -905,6 +912,11 @@ module lce_tb;
     load_case("edges");
     power_on_reset();
     program_weights();
+
+    // Frame 1 of channel 0 is transformed while out_tready is held low with
+    // the last HOLD_BEATS beats of frame 0 unsent. Four of them are still
+    // unconverted in the output unit when the drain command of frame 1 arrives.
+    hold_position = FRAME_BEATS - HOLD_BEATS;
 
     // Beat 1 of pair 1 waits while filter 0 is generated
     start_segment(0);

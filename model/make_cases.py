@@ -279,8 +279,16 @@ def core_reset():
     rng = random.Random(303)
     weights = random_weights(rng)
     case = Case('core_reset', weights)
+
+    # Every restart begins with this filter, and its pass-1 maximum of a few
+    # units sets the shift s1. A valid flag that a reset leaves in a lane
+    # would bring its output into that maximum and change s1.
+    quiet = plain_channel(rng, 'two frames, quiet filter', weights, 128,
+                          2 * FRAME_BEATS)
+    quiet.descriptor.projection = [1, -1] * (model.HIDDEN // 2)
+    quiet.evaluate()
     case.add_segment([
-        plain_channel(rng, 'two frames', weights, 128, 2 * FRAME_BEATS),
+        quiet,
         plain_channel(rng, 'partial last frame', weights, 96, 200)])
     return case
 

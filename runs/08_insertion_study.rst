@@ -9,8 +9,9 @@ Insertion delay of the tree
 The trials below were made on copies of the placed database with its chains
 and of the tree of run 7. The committed flow was not changed. Each trial
 builds the tree again from the placed copy with the flow's own clock tree
-step and hooks, and the figures come from ``scripts/check_insertion.sh`` at
-both corners. The limit is 350 ps at every register and SRAM clock pin,
+step and hooks. The figures come from the insertion check,
+``scripts/check_insertion.tcl`` run at both corners with the settings of
+``scripts/check_insertion.sh``, so that its logs stay with the trials. The limit is 350 ps at every register and SRAM clock pin,
 and the aim at the slow corner is 280 ps (Cagayan-LCE Architecture Plan,
 section 6).
 

@@ -11,9 +11,9 @@ and of the tree of run 7. The committed flow was not changed. Each trial
 builds the tree again from the placed copy with the flow's own clock tree
 step and hooks. The figures come from the insertion check,
 ``scripts/check_insertion.tcl`` run at both corners with the settings of
-``scripts/check_insertion.sh``, so that its logs stay with the trials. The limit is 350 ps at every register and SRAM clock pin,
-and the aim at the slow corner is 280 ps (Cagayan-LCE Architecture Plan,
-section 6).
+``scripts/check_insertion.sh``, so that its logs stay with the trials. The
+limit is 350 ps at every register and SRAM clock pin, and the aim at the
+slow corner is 280 ps (Cagayan-LCE Architecture Plan, section 6).
 
 1 Where the time goes
 =====================

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. 08_insertion_study.rst  Clock insertion delay of lce, trials on copies
+.. 04_insertion_study.rst  Clock insertion delay of lce, trials on copies
 .. ============================================================================
 
 ===========================
@@ -13,7 +13,7 @@ step and hooks. The figures come from the insertion check,
 ``scripts/check_insertion.tcl`` run at both corners with the settings of
 ``scripts/check_insertion.sh``, so that its logs stay with the trials. The
 limit is 350 ps at every register and SRAM clock pin, and the aim at the
-slow corner is 280 ps (Cagayan-LCE Architecture Plan, section 6).
+slow corner is 280 ps (Cagayan-LCE Specification, section 6.5).
 
 1 Where the time goes
 =====================

@@ -11,7 +11,16 @@ export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
 export PRE_CTS_TCL            = $(LCE_ROOT)/flow/pre_cts.tcl
 
 # One strong buffer for the whole tree, in SLVT for the shorter insertion
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL
+
+# Leaves of at most 20 flops within 40 um took 7 ps off the mean insertion
+# and 28 ps off the worst pin, against the builder's clusters by buffer
+# load. CTS_ARGS replaces the flags that ORFS derives from the variables
+# above, so they are repeated here.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(CTS_BUF_LIST) \
+                                -sink_clustering_size 20 \
+                                -sink_clustering_max_diameter 40
 
 # Hold is repaired at the fast corner with room for the difference between
 # placement estimates and extracted parasitics

@@ -73,12 +73,16 @@ foreach net [$block getNets] {
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
-# Each pin takes the nearest leaf of its own clock, so the SRAM is clocked
-# with the registers around it and needs no balancing of its own
-set dbu [$block getDbUnitsPerMicron]
+# A macro clock pin loads 25 fF, as much as three leaves of flops, and hung
+# on a leaf it was clocked 60 ps after the registers. Each pin gets its own
+# buffer beside the macro, fed from the net that feeds the nearest leaf of
+# its clock, so it sits at the level of that leaf.
+set dbu         [$block getDbUnitsPerMicron]
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $::lce_macro_clock_pins {
     lassign $entry inst_name pin_name clock_port
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set macro [$block findInst $inst_name]
+    set iterm [$macro findITerm $pin_name]
     set box   [$iterm getBBox]
     set x     [expr {([$box xMin] + [$box xMax]) / 2}]
     set y     [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -96,9 +100,31 @@ foreach entry $::lce_macro_clock_pins {
     if {$nearest eq "NULL"} {
         error "post_cts: no $clock_port leaf for $inst_name/$pin_name"
     }
-    $iterm connect $nearest
-    puts [format "post_cts: %-24s %-5s on %-28s %6.1f um" $inst_name $pin_name \
-        [$nearest getName] [expr {double($shortest) / $dbu}]]
+    foreach leaf_iterm [$nearest getITerms] {
+        if {[$leaf_iterm isOutputSignal]} {
+            set feed [[[$leaf_iterm getInst] findITerm A] getNet]
+        }
+    }
+
+    # Just outside the macro edge nearest the pin
+    set outline [$macro getBBox]
+    set place [lindex [lsort -real -index 0 [list \
+        [list [expr {abs($x - [$outline xMin])}] [expr {[$outline xMin] - 2 * $dbu}] $y] \
+        [list [expr {abs($x - [$outline xMax])}] [expr {[$outline xMax] + $dbu}]     $y] \
+        [list [expr {abs($y - [$outline yMin])}] $x [expr {[$outline yMin] - 2 * $dbu}]] \
+        [list [expr {abs($y - [$outline yMax])}] $x [expr {[$outline yMax] + $dbu}]]]] 0]
+
+    set name   [string map {. _ \\ {} [ _ ] _} clkbuf_sram_${inst_name}_$pin_name]
+    set buffer [odb::dbInst_create $block $sram_master $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $buffer setLocation [lindex $place 1] [lindex $place 2]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "post_cts: %-24s %-5s from %-32s %6.1f um" $inst_name $pin_name \
+        [$feed getName] [expr {double($shortest) / $dbu}]]
 }
 
 # ----------------------------------------------------------------------------

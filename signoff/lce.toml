@@ -54,3 +54,38 @@ reason = "scan flops are swapped in at the floorplan and chains are stitched aft
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and cfg_clk, and the reset pins
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport_front.request", "u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport_front.command_write", "u_regport_front.command_address", "u_regport_front.command_data"]
+to     = ["u_regfile.access_write", "u_regfile.access_address", "u_regfile.access_data"]
+reason = "held command of the register port, loaded in clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.read_data"]
+to     = ["u_regport_front.cfg_rdata"]
+reason = "read data held by the register file, loaded in cfg_clk when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_regport_front.u_core_reset_sync.first_stage"]
+reason = "core reset pin, synchronized in clk with asynchronous assertion and in cfg_clk on both edges"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
+reason = "configuration reset pin, synchronized in cfg_clk with asynchronous assertion"

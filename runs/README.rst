@@ -8,23 +8,33 @@ Runs
 
 Each run of the flow that decided something is listed in the following
 table with the record that explains it. Slack is setup at the slow corner in
-``func`` with the sign-off constraints, before the clock tree, with ideal
-clocks and placement parasitics. Area is the standard-cell area without tap
-cells. Runs 1 and 2 were made on flow files that were committed later, in
-5e5ebbb, with the changes that their records describe.
+``func`` and hold at the fast corner. Up to run 4 the clocks are ideal and
+the parasitics are placement estimates; runs 5 to 8 use the built tree with
+placement estimates, and run 9 gives sign-off's figures from its own
+extraction of the routed database. Area is the
+standard-cell area without tap and fill cells, and DRC is the router's
+count of violations. Runs 1 and 2 were made on flow files
+that were committed later, in 5e5ebbb, with the changes that their records
+describe. Run 8 was made on copies of the databases of run 7 and changed no
+committed file.
 
-======  ====================================  ==========  =========  ========  ========  ===========  ========  ===  ==========
-Run     Purpose and record                    Commit      Stage      WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC  Area (um2)
-======  ====================================  ==========  =========  ========  ========  ===========  ========  ===  ==========
-1       first synthesis (01_sizing)           before      synthesis  n/a       n/a       n/a          n/a       n/a  10,060
-                                              5e5ebbb
-2       first placement (02_placement)        before      placement  -2,393.6  -10,095   not read     n/a       n/a  not read
-                                              5e5ebbb
-3       clean CI run (01_sizing,              b9efe58     placement  +61.8     0         -10.6        n/a       n/a  10,985.5
-        02_placement)
-======  ====================================  ==========  =========  ========  ========  ===========  ========  ===  ==========
+======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
+Run     Purpose and record               Commit      Stage         WNS (ps)  TNS (ps)  Hold (ps)    Overflow  DRC  Area (um2)
+======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
+1       first synthesis (01)             before      synthesis     n/a       n/a       n/a          n/a       n/a  10,060
+                                         5e5ebbb
+2       first placement (02)             before      placement     -2,393.6  -10,095   not read     n/a       n/a  not read
+                                         5e5ebbb
+3       clean CI run (01, 02)            b9efe58     placement     +61.8     0         -10.6        n/a       n/a  10,985.5
+4       chains stitched (03)             26a3b1f     placement     +40.2     0         not read     n/a       n/a  not read
+5-7     first clock trees (03)           26a3b1f     clock tree    +1.2      0         +14.9        n/a       n/a  +3.4 %
+8       insertion study (04)             26a3b1f     clock tree,   +9.3      0         +14.9        not read  n/a  not read
+                                         (copies)    global route
+9       route, GDS, sign-off (05)        26a3b1f     GDS,          -3.7      -17       -7.8         0         0    11,950.7
+                                                     sign-off
+======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
-No run in this table has reached the clock tree, routing or a GDS, so there
-are no overflow or DRC counts yet. The hold figure of run 3 is before the
-clock tree and hold repair. The layout picture of run 3 is ``placed.png``
-(macros in dark blue, flip-flops coloured by unit, other cells in grey).
+Records are named by their number (01 is ``01_sizing.rst``). The insertion
+delay of each tree is in records 03 and 04. The layout pictures are
+``placed.png`` (run 3) and ``routed.png`` (run 9), with the macros in dark
+blue, flip-flops coloured by unit and other cells in grey.

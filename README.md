@@ -9,11 +9,14 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Placed lce (run 3): macros in dark blue, flops coloured by unit](runs/placed.png)
+![Routed lce (run 9): macros in dark blue, flops coloured by unit](runs/routed.png)
 
-The block is **not signed off**. The RTL, its testbench and the flow through
-placement are complete; the clock tree, routing, GDS and the whole sign-off
-run are the open work.
+The block is **not signed off**. The RTL, its testbench and the flow to GDS
+are complete, and the first sign-off pass on the routed block (run 9) leaves
+small setup and hold misses, the clock insertion delay at the slow corner,
+the shift-mode reset constraint, scan port buffers and an undiagnosed
+RTL-to-netlist comparison open. They are listed with their figures in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -22,18 +25,18 @@ The targets are those of the specification (`signoff/lce.limits.toml` and
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +61.8 ps setup at placement, ideal clocks | run 3, b9efe58 |
-| Hold at FF, 8 ps uncertainty | 0 ps | not measured (no clock tree) | open |
-| Configuration clock, 120 ps uncertainty | 250 MHz | met at placement | run 3 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | -3.7 ps setup on 10 endpoints (sign-off extraction) | run 9, 26a3b1f |
+| Hold at FF, 8 ps uncertainty | 0 ps | -7.8 ps on 8 scan-input endpoints | run 9 |
+| Configuration clock, 120 ps uncertainty | 250 MHz | met | run 9 |
 | Crossings and resets bounded | 1.0 ns max delay | `signoff --early`: sdc, constrained, exceptions pass | run 3 |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 | run 3, bench `test=workload` |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 | run 3, bench `test=workload` |
 | Outline | 1.4:1, 48% start | 214.49 x 153.09 um (1.401), 48.4% | run 3 |
-| SLVT share | at most 35% of cells | 4.43% | run 3 |
-| Insertion delay | at most 350 ps | not measured (no clock tree) | open |
-| Static IR drop per rail | at most 2% | not measured by sign-off | open |
-| Transpose-network routed length | median at most 1.25 x Steiner | not routed; median estimate 7.0 um | open |
-| Size | about 52,000 placed cells | 79,678 placed (74,823 + 4,855 taps) | run 3, `runs/01_sizing.rst` |
+| SLVT share | at most 35% of cells | 4.43% | runs 3 and 4 |
+| Insertion delay | at most 350 ps | 478.1 ps worst at SS, 314.5 ps at FF (extracted, tree of run 7); 348.6 ps worst with the cloned-gate tree (global-route estimate, committed in 140a117, not routed) | runs 9 and 8 |
+| Static IR drop per rail | at most 2% | not measured by sign-off; 1.2% by the flow's own estimate of the placed design | 285ed51 |
+| Transpose-network routed length | median at most 1.25 x Steiner | 1.007 (515 nets) | run 9 |
+| Size | about 52,000 placed cells | 89,786 in the final database (84,931 + 4,855 taps) | run 9, `runs/01_sizing.rst` |
 
 ## Layout of the repository
 
@@ -57,11 +60,12 @@ The test command is
     make ci
 
 It runs the sign-off function checks (lock, design, bench, goals, coverage,
-mutants), synthesis, floorplan and placement, the floorplan check and its
-test, `signoff run --early` on the placed database, the SLVT check and the
-four-state reset check. It takes about 24 minutes on 15 cores. `make` alone
-builds through placement, and each stage reruns only when the content of its
-inputs changes. Results go to `build/`, which is best made a link to a
+mutants), synthesis, floorplan and placement with the scan chains, the
+floorplan check and its test, `signoff run --early` on the placed database,
+the SLVT and scan-chain checks and the four-state reset check. It takes about 24 minutes on 15 cores. `make` alone
+builds through placement; `make cts`, `make route` and `make final` continue
+to the GDS, and `make signoff` runs the whole sign-off. Each stage reruns
+only when the content of its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD with
@@ -71,19 +75,14 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module
 
 ## Open work
 
-- Clock tree (SRAM clock pins hung on the register tree), post-tree repair
-  at both corners, routing, antennas, fill, GDS and a scripted ECO stage.
-- The whole `signoff run` in both modes at both corners, with gate-level
-  simulation, equivalence, crossings, power and IR drop.
-- Scan chains are stitched by `flow/scan_stitch.tcl` and simulated by
-  `scripts/scan_shift_sim.py`; both still need to run on the final netlist.
-- The block is about 1.5 times the planned cell count (`runs/01_sizing.rst`).
-- Three mutants survive the function check, which still passes its bars:
-  a one-cycle delay of the filter transform's start at a channel switch,
-  which the throughput limits cannot see; the drain command held on, which
-  changes nothing while the drain inputs stay stable during a drain; and a
-  lost reset of lane 1's valid delay, whose side band the block does not
-  use. No test yet tells them apart from the design.
+- A scripted ECO stage on the routed database for the last setup, hold and
+  slew misses (`make eco` is not written yet).
+- A route of the cloned-gate clock tree of `runs/04_insertion_study.rst`,
+  whose SRAM clock pins have 1.4 ps of margin by the global-route estimate.
+- The shift-mode constraint of `rst_n` and buffers on the scan ports.
+- The RTL-to-netlist comparison of sign-off (`rtl`), and the checks that
+  the first pass did not complete.
+- The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because
   the filter transform's first pass does not normalize the taps. The

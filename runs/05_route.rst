@@ -57,21 +57,36 @@ size            pass
 placement       pass
 structure       pass
 grid            pass
-crossings       pass    after the entries of 7 of 7 crossings were listed
+routing         pass    6 of 6 items
+macros          pass    15 of 15 items
+crossings       pass    once the 7 crossings were listed (first read: 88
+                        crossings without an entry)
 parasitics      pass
 corners         pass
+sdc             pass
+constrained     pass
+exceptions      pass
 equiv           pass    final netlist against the synthesized one
+gatesim         pass    20 of 20 runs on the synthesized and final
+                        netlists
 lvs             pass
-power           pass
+power           pass    workload activity; the SRAMs' power is the locked
+                        figures, so power and drop are estimates
+ir              pass    1.46 % on VDD and 1.42 % on VSS (limit 2 %)
 antenna         n/a     the kit has no antenna rules
 slack           fail    setup ``func`` SS -3.7 ps (10 endpoints, -17 ps in
                         all); hold FF -7.8 ps (8 endpoints on scan inputs);
                         hold SS -4.5 ps at ``scan_in[5]``; setup ``shift``
                         SS -150 ps on 516 paths from ``rst_n``
+clocks          fail    clock-pin slew 75.3 ps at TT on 2 of 11,467 pins
+                        (limit 60); latency 379 ps, register skew 76 ps,
+                        port skew 39.8 ps
 electrical      fail    2 pins 4.6 ps over the 320 ps slew limit; 7 scan
                         ports without a port buffer
 rtl             fail    3,797 of 10,701 registers and 361 of 937 macro
                         inputs reported different from the RTL
+drc             not     still running when this record was written
+                done
 ==============  ======  ==================================================
 
 Each miss stands in ``signoff/pending`` with its figure. The causes are as
@@ -93,13 +108,16 @@ follows.
 * Port buffers: the scan ports were wired to their chains after the flow's
   port buffering, so seven of them meet logic directly.
 * ``rtl``: the equivalence of the final and the synthesized netlist passed,
-  so the difference lies between the RTL as sign-off reads it and the
-  synthesized netlist. It has not been diagnosed.
+  and the testbench passes on both netlists (``gatesim``), so the difference
+  lies in how the RTL and the synthesized netlist are compared. It has not
+  been diagnosed.
+* Clock slew: two registers of the spectrum path sit on a leaf whose
+  buffer drives them over a long wire. The tree of record 04 rebuilds the
+  leaves in clusters of 20 flops within 40 um.
 
 Not run
 =======
 
-``gatesim``, ``drc``, ``ir``, ``routing``, ``macros``, ``clocks``, ``sdc``,
-``constrained``, ``exceptions`` and the project group had not finished when
-this record was written; their state is given in ``signoff/pending`` and in
-the closing table of ``runs/README.rst``.
+The project group (``record``, ``faults``, ``rebuilt``) was not run, since
+there is no ``runs/signoff.csv`` yet, and no fault or committed view is
+listed. ``drc`` had not finished when this record was written.

@@ -13,7 +13,7 @@ The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
 The block is **not signed off**. The RTL, its testbench and the flow to GDS
 are complete, and the first sign-off pass on the routed block (run 9) leaves
-small setup and hold misses, the clock insertion delay at the slow corner,
+small setup, hold and slew misses, the clock insertion delay at the slow corner,
 the shift-mode reset constraint, scan port buffers and an undiagnosed
 RTL-to-netlist comparison open. They are listed with their figures in
 `signoff/pending`.
@@ -28,13 +28,13 @@ The targets are those of the specification (`signoff/lce.limits.toml` and
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | -3.7 ps setup on 10 endpoints (sign-off extraction) | run 9, 26a3b1f |
 | Hold at FF, 8 ps uncertainty | 0 ps | -7.8 ps on 8 scan-input endpoints | run 9 |
 | Configuration clock, 120 ps uncertainty | 250 MHz | met | run 9 |
-| Crossings and resets bounded | 1.0 ns max delay | `signoff --early`: sdc, constrained, exceptions pass | run 3 |
+| Crossings and resets bounded | 1.0 ns max delay | crossings, constrained and exceptions pass; in `shift` the bypassed `rst_n` misses the bound by 150 ps | run 9 |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 | run 3, bench `test=workload` |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 | run 3, bench `test=workload` |
 | Outline | 1.4:1, 48% start | 214.49 x 153.09 um (1.401), 48.4% | run 3 |
 | SLVT share | at most 35% of cells | 4.43% | runs 3 and 4 |
 | Insertion delay | at most 350 ps | 478.1 ps worst at SS, 314.5 ps at FF (extracted, tree of run 7); 348.6 ps worst with the cloned-gate tree (global-route estimate, committed in 140a117, not routed) | runs 9 and 8 |
-| Static IR drop per rail | at most 2% | not measured by sign-off; 1.2% by the flow's own estimate of the placed design | 285ed51 |
+| Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS (estimate: SRAM power is the locked figure) | run 9 |
 | Transpose-network routed length | median at most 1.25 x Steiner | 1.007 (515 nets) | run 9 |
 | Size | about 52,000 placed cells | 89,786 in the final database (84,931 + 4,855 taps) | run 9, `runs/01_sizing.rst` |
 

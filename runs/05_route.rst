@@ -85,8 +85,7 @@ electrical      fail    2 pins 4.6 ps over the 320 ps slew limit; 7 scan
                         ports without a port buffer
 rtl             fail    3,797 of 10,701 registers and 361 of 937 macro
                         inputs reported different from the RTL
-drc             not     still running when this record was written
-                done
+drc             pass    3 of 3 items, on the GDS
 ==============  ======  ==================================================
 
 Each miss stands in ``signoff/pending`` with its figure. The causes are as
@@ -120,4 +119,4 @@ Not run
 
 The project group (``record``, ``faults``, ``rebuilt``) was not run, since
 there is no ``runs/signoff.csv`` yet, and no fault or committed view is
-listed. ``drc`` had not finished when this record was written.
+listed.

@@ -111,24 +111,12 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_test_outputs
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets assert asynchronously, so they carry no external budget.
-# Every path from them is bounded by the maximum delay below instead.
-set_input_delay {*}$outside     0 [get_ports rst_n]
-set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-
-# Reset assertion has no relation to either clock, so each path from the
-# reset pins is bounded in wire and gate delay alone
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-
-# Assertion has no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
-
-# In shift the test bypass takes the resets straight to the forced-low
-# handshake outputs. Their 3 ns shift budget leaves no room under the 1 ns
-# bound, and an assertion has no clock edge to meet, so these paths are
-# left untimed.
-set_false_path -from [get_ports rst_n]     -to [get_ports {in_tready x2_tready out_tvalid}]
-set_false_path -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
+# The tester holds both resets inactive while it shifts, as the test
+# procedure in the Cagayan-LCE Integration Notes, section 3, states.
+# With test_mode the synchronizers pass a reset straight to every reset pin
+# of its domain, so an assertion would clear the chains; shift times none.
+# Functional mode times the resets, with their 1 ns bound.
+set_case_analysis 1 [get_ports {rst_n cfg_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -45,9 +45,10 @@ uncertainty on ``clk``, and 120 ps and 8 ps on ``cfg_clk``.
 Both are active low, may be asserted and released at any phase, and are
 synchronized inside the block. Either may be asserted alone. The shortest
 assertion and what each reset does alone are given in the Cagayan-LCE
-Interface, section 6. In ``shift`` mode ``test_mode`` bypasses the reset
-synchronizers, so the tester drives the resets of the logic directly from the
-pins.
+Interface, section 6. With ``test_mode`` at 1 the reset synchronizers are
+bypassed, so the tester drives the resets of the logic directly from the
+pins. The tester holds both resets inactive while it shifts, and asserts one
+only with the clocks stopped; ``shift`` mode times the block with both at 1.
 
 4 Port timing
 =============
@@ -74,8 +75,10 @@ The delay of an interface applies in both directions, so ``in_tready`` and
 carries 500 ps of input delay.
 
 The test ports are static in ``func`` and carry 500 ps. In ``shift`` all
-ports have 3,000 ps of external delay in a 10,000 ps period. The resets are asynchronous and have no budget. Their paths inside the block,
-like all crossings between the two clocks, are bounded at 1.0 ns.
+ports have 3,000 ps of external delay in a 10,000 ps period. The resets are
+asynchronous and have no budget. In ``func`` their paths inside the block,
+like all crossings between the two clocks, are bounded at 1.0 ns; in
+``shift`` they are held inactive (section 3).
 
 5 Scan
 ======

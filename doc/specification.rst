@@ -523,7 +523,8 @@ given in the Cagayan-LCE Interface, section 6.
 The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1, all clock gates are transparent through their test enables,
 the reset synchronizer outputs are bypassed by ``test_mode``, and the SRAM
-enables are forced off. There are nine chains, eight on ``clk`` and one on
+enables are forced off. The tester holds ``rst_n`` and ``cfg_rst_n`` inactive
+while it shifts. There are nine chains, eight on ``clk`` and one on
 ``cfg_clk``, so no chain crosses a clock and no lock-up latch is needed.
 Synchronizer first stages and reset synchronizers are on no chain. The chains
 are stitched after placement, and their lengths are given in the placement
@@ -650,8 +651,13 @@ M4 pins, so their via stacks are the first to check.
 --------------
 
 The ``clk`` tree is rooted at the south-centre pin and built with M5 and M6
-wire parasitics. The SRAM clock pins are hung on the register tree after it is
-built. Insertion delay is aimed at 280 ps at the slow corner, against the
+wire parasitics. Before the tree is built, each clock gate with more than 160
+registers is copied once for each cluster of its registers, each copy is
+placed at its cluster's centre, and every gate is swapped to
+``ICGx4_ASAP7_75t_SL``. The tree uses ``BUFx16f_ASAP7_75t_SL`` and leaves of
+at most 20 flops within 40 um. The SRAM clock pins are hung on the register
+tree after it is built, each through a buffer of its own fed from the net
+above the nearest register leaf. Insertion delay is aimed at 280 ps at the slow corner, against the
 350 ps limit. The 70 ps margin covers the macro clock pins added after the
 build and the 5 percent late derate (14 ps at 280 ps). The limit holds at
 all register and macro clock pins, because the neighbouring blocks exchange

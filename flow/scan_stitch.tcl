@@ -289,6 +289,57 @@ foreach entry $chains {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The flow buffers the ports before global placement, when scan_in has no
+# load and scan_out only a tie, and it leaves both unbuffered. Each scan port
+# therefore gets a buffer of its own here, beside its pin. Repair and hold
+# buffers go behind it.
+proc scan_port_buffer {block port direction} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    if {$master eq "NULL"} {
+        error "scan_stitch: no BUFx2_ASAP7_75t_L master"
+    }
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    if {$net eq "NULL"} {
+        error "scan_stitch: $port has no net"
+    }
+    regsub -all {[\[\]]} $port {_} stem
+    set stem [string trimright $stem _]
+    set buffer [odb::dbInst_create $block $master "${stem}_port_buffer"]
+    set inner  [odb::dbNet_create $block "${stem}_port_net"]
+
+    # Every load, or the driver for an output, moves to the new net
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {$direction eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+
+    # Beside the pin, inside the core. Legalisation moves it onto a row.
+    set core [$block getCoreArea]
+    set pin  [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$buffer getName]
+}
+
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    puts "scan_stitch: [scan_port_buffer $block scan_in\[$chain\] INPUT] on scan_in\[$chain\]"
+    puts "scan_stitch: [scan_port_buffer $block scan_out\[$chain\] OUTPUT] on scan_out\[$chain\]"
+}
+
+# ----------------------------------------------------------------------------
 # Chain description
 # ----------------------------------------------------------------------------
 

@@ -138,6 +138,68 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 	$(ORFS_BACK) do-gds
 	cp $< $@
 
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+
+# The last setup, hold, slew and port-buffer misses are repaired on the
+# routed database by flow/eco.tcl with the final report's parasitics. Its
+# database then gets the flow's final report and GDS in a folder of its own,
+# which holds the views that sign-off reads.
+ECO_RESULTS := $(FLOW_DIR)/results/lce_eco
+ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco.tcl
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN  := 8
+
+ORFS_ECO = $(ORFS_BACK) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
+           LOG_DIR=$(WORK)/logs/lce_eco \
+           REPORTS_DIR=$(WORK)/reports/lce_eco \
+           OBJECTS_DIR=$(WORK)/objects/lce_eco
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.want: $(STAMPS)/final.done FORCE
+	$(call hash_inputs,$(ECO_INPUTS),$(BACK_CORES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.want
+	rm -rf $(ECO_RESULTS) $(WORK)/logs/lce_eco $(WORK)/reports/lce_eco $(WORK)/objects/lce_eco
+	mkdir -p $(ECO_RESULTS) $(WORK)/logs/lce_eco $(WORK)/reports/lce_eco
+	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	    REPORTS_DIR=$(WORK)/reports/lce_eco LOG_DIR=$(WORK)/logs/lce_eco \
+	    LCE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+	    LCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LCE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist and SPEF are copied from the ECO's final database. Each
+# Liberty model is written in a session with only its own corner loaded,
+# since a fast model written beside the slow corner takes slow delays.
+VIEWS   := build/views
+VIEW_ENV = LCE_VIEW_DB=$(abspath $(ECO_RESULTS))/6_final.odb \
+           LCE_VIEW_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
+           LCE_VIEW_DIR=$(abspath $(VIEWS)) RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+.PHONY: views
+views: $(STAMPS)/eco.done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(ORFS_ECO) run $(VIEW_ENV) CORNERS=slow LCE_VIEW=liberty LCE_VIEW_MODE=func RUN_LOG_NAME_STEM=8_views_ss
+	$(ORFS_ECO) run $(VIEW_ENV) CORNERS=fast LCE_VIEW=liberty LCE_VIEW_MODE=func RUN_LOG_NAME_STEM=8_views_ff
+	$(ORFS_ECO) run $(VIEW_ENV) CORNERS=slow LCE_VIEW=sdc LCE_VIEW_MODE=func RUN_LOG_NAME_STEM=8_views_func
+	$(ORFS_ECO) run $(VIEW_ENV) CORNERS=slow LCE_VIEW=sdc LCE_VIEW_MODE=shift RUN_LOG_NAME_STEM=8_views_shift
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/lce.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/lce.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/lce.spef
+	rm -f $(VIEWS)/lce_func_model.sdc
+	ls -l $(VIEWS)
+
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -192,22 +254,26 @@ ci: mutants place check-floorplan test-check-floorplan early own-checks
 .PHONY: scan-sim signoff
 
 # Shift through every chain of the final netlist
-scan-sim: $(STAMPS)/final.done
-	python3 scripts/scan_shift_sim.py --netlist $(RESULTS)/6_final.v \
-	    --chains $(RESULTS)/scan_chains.txt --work build/checks/scan_sim
+scan-sim: $(STAMPS)/eco.done
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
+	    --chains $(ECO_RESULTS)/scan_chains.txt --work build/checks/scan_sim
 
 # Every check runs even when an earlier one fails, and the target fails
 # if any of them did
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/eco.done
 	failed=0; \
 	signoff run signoff/lce.toml -j $(SIGNOFF_CORES) --out build/signoff_full || failed=1; \
-	$(OPENROAD_PYTHON) scripts/check_slvt.py $(RESULTS)/6_final.odb || failed=1; \
-	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(RESULTS)/6_final.odb \
-	    --chains $(RESULTS)/scan_chains.txt || failed=1; \
-	scripts/check_insertion.sh $(RESULTS)/6_final.odb || failed=1; \
-	$(OPENROAD_PYTHON) scripts/check_network_length.py $(RESULTS)/6_final.odb || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_slvt.py $(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(ECO_RESULTS)/6_final.odb \
+	    --chains $(ECO_RESULTS)/scan_chains.txt || failed=1; \
+	scripts/check_insertion.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || failed=1; \
+	$(OPENROAD_PYTHON) scripts/check_network_length.py $(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(MAKE) check-floorplan || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) -C tests/reset4 || failed=1; \
+	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb || failed=1; \
+	python3 scripts/congestion_map.py $(ECO_RESULTS)/6_final.def \
+	    --out build/checks/congestion.png || failed=1; \
 	exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/lce/1_synth.v"
-odb   = "build/flow/results/lce/6_final.odb"
-gds   = "build/flow/results/lce/6_final.gds"
+odb   = "build/flow/results/lce_eco/6_final.odb"
+gds   = "build/flow/results/lce_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

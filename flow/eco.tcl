@@ -1,0 +1,238 @@
+# ============================================================================
+# eco.tcl  Timing ECO on the routed and filled database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_thread_count $::env(NUM_CORES)
+
+set block   [ord::get_db_block]
+set eco_dir $::env(LCE_ECO_RESULTS)
+
+# ----------------------------------------------------------------------------
+# Constraints and extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Both corners get the extracted SPEF of the final report. Read once, it
+# annotates only one corner, and the fast corner's hold reads wrong.
+set ::clock_tree_built 1
+read_sdc $::env(LCE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+proc eco_report {title} {
+    puts "eco: $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_report "before"
+
+# ----------------------------------------------------------------------------
+# Starting state
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A port whose net reaches a cell other than a buffer gets a buffer of its
+# own beside its pin. Ports driven by a tie cell never switch and keep none.
+proc eco_port_buffer {block bterm} {
+    set net    [$bterm getNet]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    regsub -all {[\[\]]} [$bterm getName] {_} stem
+    set stem   [string trimright $stem _]
+    set buffer [odb::dbInst_create $block $master "${stem}_eco_port_buffer"]
+    set inner  [odb::dbNet_create $block "${stem}_eco_port_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set core [$block getCoreArea]
+    set pin  [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$buffer getName] on [$bterm getName]"
+}
+
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set tied       0
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] && [regexp {^TIE} $master]} {
+            set tied 1
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            set unbuffered 1
+        }
+    }
+    if {$unbuffered && !$tied} {
+        eco_port_buffer $block $bterm
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# A clock buffer whose sinks see more than 65 ps at the slow corner, about
+# 55 ps at the typical corner where the 60 ps limit applies, is swapped to
+# the strongest clock buffer. The net keeps its wires.
+set clock_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 65.0} {
+        continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+        dict set clock_drivers [get_full_name $cell] $cell
+    }
+}
+dict for {name cell} $clock_drivers {
+    if {[get_property $cell ref_name] ne "BUFx24_ASAP7_75t_SL"} {
+        puts "eco: clock buffer $name [get_property $cell ref_name] to BUFx24_ASAP7_75t_SL"
+        replace_cell $cell BUFx24_ASAP7_75t_SL
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and load first, then setup at the slow corner and hold at the fast
+# one. The margins cover the difference between the wires of new nets, which
+# the timer estimates, and their extracted values.
+repair_design -slew_margin 3 -cap_margin 3
+repair_timing -setup -setup_margin $::env(LCE_ECO_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(LCE_ECO_HOLD_MARGIN) \
+    -allow_setup_violations -max_buffer_percent 5
+
+# ----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Every cell that the repair left as it was is locked, so that only new and
+# resized cells move, and its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net loses its wires when a cell on it is new, resized or moved, so that
+# detailed routing makes them again.
+set changed_insts 0
+set changed_nets  [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed_nets] nets rerouted for $changed_insts new, resized or moved cells; $removed cells removed"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas as in the flow's routing step
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+
+if {![design_is_routed]} {
+    error "eco: the database has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Fill and output
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+file mkdir $eco_dir
+write_db $eco_dir/6_1_fill.odb
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+puts "eco: written $eco_dir/6_1_fill.odb"

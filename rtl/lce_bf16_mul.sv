@@ -40,7 +40,7 @@ module lce_bf16_mul (
   logic              nan_1;
   logic              infinite_1;
   logic              zero_1;
-  logic [9:0]        part_1 [4];
+  logic [3:0][9:0]   part_1;
   logic signed [9:0] exponent_1;
 
   // The 8 x 8 product does not fit one stage at the slow corner, so stage 1

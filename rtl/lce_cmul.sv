@@ -132,7 +132,7 @@ module lce_cmul (
     end
   end
 
-  logic [WIDTH-1:0] partial [2][4];
+  logic [1:0][3:0][WIDTH-1:0] partial;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++)
@@ -151,7 +151,7 @@ module lce_cmul (
     end
   end
 
-  logic [WIDTH-1:0] pair_q [2][2];
+  logic [1:0][1:0][WIDTH-1:0] pair_q;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++)
@@ -164,9 +164,9 @@ module lce_cmul (
   // ==========================================================================
 
   // Division by 2^15 keeps the floor and a round-half-even increment
-  logic [32:0] total [2];
-  logic [17:0] floor_q [2];
-  logic        up_q [2];
+  logic [32:0]      total [2];
+  logic [1:0][17:0] floor_q;
+  logic [1:0]       up_q;
 
   always_comb begin
     for (int c = 0; c < 2; c++)

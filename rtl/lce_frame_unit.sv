@@ -241,12 +241,12 @@ module lce_frame_unit (
   assign nonfinite = products[14:7] == 8'hFF || products[30:23] == 8'hFF
                   || products[46:39] == 8'hFF || products[62:55] == 8'hFF;
 
-  tag_t       multiply_tag [MULTIPLY_LATENCY];
-  tag_t       product_tag;
-  tag_t       write_tag;
-  logic [7:0] beat_low;
-  logic [7:0] beat_high;
-  logic       beat_flagged;
+  tag_t [MULTIPLY_LATENCY-1:0] multiply_tag;
+  tag_t                        product_tag;
+  tag_t                        write_tag;
+  logic [7:0]                  beat_low;
+  logic [7:0]                  beat_high;
+  logic                        beat_flagged;
 
   assign product_tag = multiply_tag[MULTIPLY_LATENCY-1];
 

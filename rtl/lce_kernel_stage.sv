@@ -17,9 +17,9 @@ module lce_kernel_stage #(
   // Delay line
   // ==========================================================================
 
-  logic [31:0] delay [SPAN];
-  logic [31:0] head;
-  logic [31:0] feed;
+  logic [SPAN-1:0][31:0] delay;
+  logic [31:0]           head;
+  logic [31:0]           feed;
 
   assign head = delay[SPAN - 1];
 

@@ -74,9 +74,9 @@ module lce_kernel_w8 (
     endcase
   end
 
-  logic [17:0] operand_q [2];
-  logic        negate_q [2];
-  logic        diagonal_q;
+  logic [1:0][17:0] operand_q;
+  logic [1:0]       negate_q;
+  logic             diagonal_q;
 
   always_ff @(posedge clk) begin
     operand_q[0] <= operand_real;
@@ -146,7 +146,7 @@ module lce_kernel_w8 (
     end
   end
 
-  logic [WIDTH-1:0] pair_q [2][2];
+  logic [1:0][1:0][WIDTH-1:0] pair_q;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++)
@@ -159,9 +159,9 @@ module lce_kernel_w8 (
   // ==========================================================================
 
   // Division by 2^15 keeps the floor and a round-half-even increment
-  logic [32:0] total [2];
-  logic [17:0] floor_q [2];
-  logic        up_q [2];
+  logic [32:0]      total [2];
+  logic [1:0][17:0] floor_q;
+  logic [1:0]       up_q;
 
   always_comb begin
     for (int c = 0; c < 2; c++)

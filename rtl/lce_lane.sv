@@ -137,8 +137,8 @@ module lce_lane
   // Side band
   // ==========================================================================
 
-  logic       valid_delay [OUTPUT + 1];
-  logic [4:0] line_delay  [OUTPUT + 1];
+  logic [OUTPUT:0]      valid_delay;
+  logic [OUTPUT:0][4:0] line_delay;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin

@@ -126,12 +126,14 @@ module lce_mac #(
     BASE_CHAIN
   } base_t;
 
-  logic [25:0] product_sum;
+  // Bits 25:23 of the partial sum are set for every operand and weight, by
+  // the sign constant alone, so they are not registered.
+  logic [22:0] product_sum;
   logic [25:0] product_carry;
   base_t       base_select;
 
   always_ff @(posedge clk) begin
-    product_sum   <= partial_sum;
+    product_sum   <= partial_sum[22:0];
     product_carry <= partial_carry;
 
     if (slot == FIRST_A || slot == FIRST_B)
@@ -179,8 +181,8 @@ module lce_mac #(
     low_carry = {(base_low & product_sum[12:0]) | (base_low & product_carry[12:0]) | (product_sum[12:0] & product_carry[12:0]), 1'b0};
     low_total = {1'b0, low_sum} + {1'b0, low_carry[12:0]};
 
-    high_sum      = base_high ^ product_sum[25:13] ^ product_carry[25:13];
-    high_majority = (base_high[11:0] & product_sum[24:13]) | (base_high[11:0] & product_carry[24:13]) | (product_sum[24:13] & product_carry[24:13]);
+    high_sum      = base_high ^ {3'b111, product_sum[22:13]} ^ product_carry[25:13];
+    high_majority = (base_high[11:0] & {2'b11, product_sum[22:13]}) | (base_high[11:0] & product_carry[24:13]) | ({2'b11, product_sum[22:13]} & product_carry[24:13]);
     high_carry    = {high_majority, base_carries[0]};
     high_total    = high_sum + high_carry + 13'(base_carries[1]);
   end

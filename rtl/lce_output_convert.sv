@@ -34,12 +34,12 @@ module lce_output_convert (
   assign ceiling_distance = 11'sd128 - 11'(exponent);
   assign floor_distance   = -11'sd126 - 11'(exponent);
 
-  logic        flagged_1;
-  logic [7:0]  base_1;
-  logic [4:0]  ceiling_1;
-  logic [4:0]  floor_1;
-  logic [3:0]  sign_1;
-  logic [15:0] magnitude_1 [4];
+  logic             flagged_1;
+  logic [7:0]       base_1;
+  logic [4:0]       ceiling_1;
+  logic [4:0]       floor_1;
+  logic [3:0]       sign_1;
+  logic [3:0][15:0] magnitude_1;
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -70,13 +70,13 @@ module lce_output_convert (
     end
   end
 
-  logic        flagged_2;
-  logic [7:0]  base_2;
-  logic [4:0]  ceiling_2;
-  logic [4:0]  floor_2;
-  logic [3:0]  sign_2;
-  logic [3:0]  top_2 [4];
-  logic [15:0] normalized_2 [4];
+  logic             flagged_2;
+  logic [7:0]       base_2;
+  logic [4:0]       ceiling_2;
+  logic [4:0]       floor_2;
+  logic [3:0]       sign_2;
+  logic [3:0][3:0]  top_2;
+  logic [3:0][15:0] normalized_2;
 
   always_ff @(posedge clk) begin
     if (enable) begin

@@ -95,12 +95,17 @@ module lce_output_unit (
     end
   end
 
+  // Drains read rows 16 to 31, so bit 4 of the row is not registered.
+  logic [3:0] drain_offset;
+
   always_ff @(posedge clk) begin
     if (issue) begin
-      drain_row  <= {1'b1, read_count[6:3]};
-      drain_quad <= read_count[2:0];
+      drain_offset <= read_count[6:3];
+      drain_quad   <= read_count[2:0];
     end
   end
+
+  assign drain_row = {1'b1, drain_offset};
 
   // --------------------------------------------------------------------------
   // Return buffer
@@ -193,10 +198,10 @@ module lce_output_unit (
       convert_count <= convert_count + 8'd1;
   end
 
-  tag_t convert_tag [CONVERT_LATENCY];
-  tag_t multiply_tag [MULTIPLY_LATENCY];
-  tag_t converted_tag;
-  tag_t product_tag;
+  tag_t [CONVERT_LATENCY-1:0]  convert_tag;
+  tag_t [MULTIPLY_LATENCY-1:0] multiply_tag;
+  tag_t                        converted_tag;
+  tag_t                        product_tag;
 
   assign converted_tag = convert_tag[CONVERT_LATENCY-1];
   assign product_tag   = multiply_tag[MULTIPLY_LATENCY-1];

@@ -296,9 +296,9 @@ module lce_sequencer
   // ==========================================================================
 
   // The side band follows stage A by the latency of the pass's source
-  band_t issue;
-  band_t band [STORE_LATENCY];
-  band_t lane_band;
+  band_t                     issue;
+  band_t [STORE_LATENCY-1:0] band;
+  band_t                     lane_band;
 
   assign issue.valid = reading;
   assign issue.first = reading & position == 5'd0;
@@ -390,17 +390,17 @@ module lce_sequencer
   // Half records
   // ==========================================================================
 
-  half_t      queue [2];
-  half_t      arriving;
-  logic       push;
-  logic       pop;
-  logic [7:0] frame_beats;
-  logic       frame_first;
-  logic       frame_last;
-  logic       frame_ring;
-  logic [7:0] retained_exponent;
-  logic       retained_flagged;
-  logic       frame_flagged;
+  half_t [1:0] queue;
+  half_t       arriving;
+  logic        push;
+  logic        pop;
+  logic [7:0]  frame_beats;
+  logic        frame_first;
+  logic        frame_last;
+  logic        frame_ring;
+  logic [7:0]  retained_exponent;
+  logic        retained_flagged;
+  logic        frame_flagged;
 
   assign arriving.max_exponent = half_max_exponent;
   assign arriving.flagged      = half_flagged;

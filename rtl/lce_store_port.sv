@@ -75,16 +75,16 @@ module lce_store_port
   // Read data and conversion
   // ==========================================================================
 
-  logic        port_zero;
-  logic        output_zero;
-  logic        data_zero;
-  logic [1:0]  port_base;
-  logic [1:0]  output_base;
-  logic [1:0]  data_base;
-  logic [1:0]  convert_base [CONVERT_LATENCY];
-  logic [1:0]  sample_base;
-  logic [63:0] words;
-  logic [63:0] converted;
+  logic                            port_zero;
+  logic                            output_zero;
+  logic                            data_zero;
+  logic [1:0]                      port_base;
+  logic [1:0]                      output_base;
+  logic [1:0]                      data_base;
+  logic [CONVERT_LATENCY-1:0][1:0] convert_base;
+  logic [1:0]                      sample_base;
+  logic [63:0]                     words;
+  logic [63:0]                     converted;
 
   always_ff @(posedge clk) begin
     if (advance) begin

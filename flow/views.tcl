@@ -4,6 +4,7 @@
 
 # One view a session. LCE_VIEW is liberty, with one corner loaded, or sdc
 # for one mode, which also writes the LEF abstract in functional mode.
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LCE_VIEW_DB)
 

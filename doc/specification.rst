@@ -687,3 +687,21 @@ utilization, outline, macros, pins, layers   section 6                 project f
 scan shift through every chain               all nine chains           project script
 no unknown control output after reset        four-state simulation     project script
 ===========================================  ========================  =======================
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit 533d2d8. From then on the RTL changes only for a
+reason given by a sign-off report, a design review finding or a failing
+test, and the commit of each change names that reason. The outline built
+from the frozen RTL is given in the following table.
+
+=======  ==========================  =============
+Outline  Width x height (um)         Area (um2)
+=======  ==========================  =============
+Die      219.024 x 157.680           34,535.7
+Core     214.704 x 153.360           32,927.0
+=======  ==========================  =============
+
+The core's lower-left corner is at (2.16, 2.16) um. The outline follows from
+section 6.1 with A_std = 11,169.5 um2 after the scan flops are swapped in.

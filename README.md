@@ -18,6 +18,10 @@ the shift-mode reset constraint, scan port buffers and an undiagnosed
 RTL-to-netlist comparison open. They are listed with their figures in
 `signoff/pending`.
 
+The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
+sign-off report, a design review finding or a failing test (Cagayan-LCE
+Specification, section 8, which also gives the frozen outline).
+
 ## Targets and results
 
 The targets are those of the specification (`signoff/lce.limits.toml` and

@@ -259,10 +259,12 @@ scan-sim: $(STAMPS)/eco.done
 	    --chains $(ECO_RESULTS)/scan_chains.txt --work build/checks/scan_sim
 
 # Every check runs even when an earlier one fails, and the target fails
-# if any of them did
+# if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(STAMPS)/eco.done
 	failed=0; \
-	signoff run signoff/lce.toml -j $(SIGNOFF_CORES) --out build/signoff_full || failed=1; \
+	signoff run signoff/lce.toml -j $(SIGNOFF_CORES) --out build/signoff_full $(SIGNOFF_FLAGS) || failed=1; \
 	$(OPENROAD_PYTHON) scripts/check_slvt.py $(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(ECO_RESULTS)/6_final.odb \
 	    --chains $(ECO_RESULTS)/scan_chains.txt || failed=1; \

@@ -10,16 +10,36 @@ set block   [ord::get_db_block]
 set eco_dir $::env(LCE_ECO_RESULTS)
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# SPEF reads a node NAME:N as pin N of instance NAME, so a net named after
+# an instance (the SRAM clock buffers' nets) loses its parasitics there.
+# Such a net gets the suffix _net before extraction.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "eco: net $name renamed ${name}_net"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Constraints and extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Both corners get the extracted SPEF of the final report. Read once, it
-# annotates only one corner, and the fast corner's hold reads wrong.
+# Both corners get the extraction. Read once, a SPEF annotates only one
+# corner, and the fast corner's hold reads wrong.
 set ::clock_tree_built 1
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+file mkdir $eco_dir
+write_spef $eco_dir/7_eco_start.spef
+read_spef -corner slow $eco_dir/7_eco_start.spef
+read_spef -corner fast $eco_dir/7_eco_start.spef
 
 proc eco_report {title} {
     puts "eco: $title"

@@ -278,6 +278,21 @@ signoff: $(STAMPS)/eco.done
 	    --out build/checks/congestion.png || failed=1; \
 	exit $$failed
 
+# Layout picture and routing-usage map of the final database for runs/
+LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+              $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef \
+              $(LEF_DIR)/fakeram_256x128.lef
+
+.PHONY: pictures
+pictures: $(STAMPS)/eco.done
+	mkdir -p build/pictures
+	python3 scripts/layout_picture.py --def $(ECO_RESULTS)/6_final.def \
+	    --lef $(LAYOUT_LEFS) --out build/pictures/routed.png
+	python3 scripts/congestion_map.py $(ECO_RESULTS)/6_final.def \
+	    --out build/pictures/congestion.png
+
 # ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------

@@ -143,11 +143,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 # ----------------------------------------------------------------------------
 
 # The last setup, hold, slew and port-buffer misses are repaired on the
-# routed database by flow/eco.tcl with the final report's parasitics. Its
+# routed database by flow/eco.tcl, with parasitics that flow/eco_start.tcl
+# extracts from the database after it renames nets that SPEF misreads. Its
 # database then gets the flow's final report and GDS in a folder of its own,
 # which holds the views that sign-off reads.
 ECO_RESULTS := $(FLOW_DIR)/results/lce_eco
-ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco.tcl
+ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 8
 
@@ -165,9 +166,10 @@ $(STAMPS)/eco.want: $(STAMPS)/final.done FORCE
 $(STAMPS)/eco.done: $(STAMPS)/eco.want
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/lce_eco $(WORK)/reports/lce_eco $(WORK)/objects/lce_eco
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/lce_eco $(WORK)/reports/lce_eco
-	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco_start.tcl RUN_LOG_NAME_STEM=7_0_eco_start \
 	    REPORTS_DIR=$(WORK)/reports/lce_eco LOG_DIR=$(WORK)/logs/lce_eco \
-	    LCE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+	    LCE_ECO_RESULTS=$(abspath $(ECO_RESULTS))
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	    LCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LCE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) do-6_report

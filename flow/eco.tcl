@@ -3,43 +3,23 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 7_0_start.odb 7_0_start.sdc
 set_thread_count $::env(NUM_CORES)
 
 set block   [ord::get_db_block]
-set eco_dir $::env(LCE_ECO_RESULTS)
-
-# ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-
-# SPEF reads a node NAME:N as pin N of instance NAME, so a net named after
-# an instance (the SRAM clock buffers' nets) loses its parasitics there.
-# Such a net gets the suffix _net before extraction.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "eco: net $name renamed ${name}_net"
-    }
-}
+set eco_dir $::env(RESULTS_DIR)
 
 # ----------------------------------------------------------------------------
 # Constraints and extracted parasitics
 # ----------------------------------------------------------------------------
 
-# Both corners get the extraction. Read once, a SPEF annotates only one
-# corner, and the fast corner's hold reads wrong.
+# Both corners get the extraction of flow/eco_start.tcl. Read once, a SPEF
+# annotates only one corner, and the fast corner's hold reads wrong.
 set ::clock_tree_built 1
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-file mkdir $eco_dir
-write_spef $eco_dir/7_eco_start.spef
-read_spef -corner slow $eco_dir/7_eco_start.spef
-read_spef -corner fast $eco_dir/7_eco_start.spef
+read_spef -corner slow $eco_dir/7_0_start.spef
+read_spef -corner fast $eco_dir/7_0_start.spef
 
 proc eco_report {title} {
     puts "eco: $title"
@@ -244,6 +224,14 @@ if {![design_is_routed]} {
     error "eco: the database has unrouted nets"
 }
 
+# The router writes every violation it leaves to its report
+set file [open $::env(REPORTS_DIR)/7_eco_drc.rpt]
+set left [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$left > 0} {
+    error "eco: detailed routing left $left violations"
+}
+
 # ----------------------------------------------------------------------------
 # Fill and output
 # ----------------------------------------------------------------------------
@@ -252,7 +240,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-file mkdir $eco_dir
 write_db $eco_dir/6_1_fill.odb
 write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
 puts "eco: written $eco_dir/6_1_fill.odb"

@@ -49,13 +49,13 @@ The targets are those of the specification (`signoff/lce.limits.toml` and
 | `rtl/` | SystemVerilog of the block, one module per file; `lce_pkg.sv` sets LANES |
 | `model/` | bit-exact reference model, case and ROM generators |
 | `tb/` | top-level testbench and behavioural models of the three macros |
-| `tests/` | generated cases, unit benches, and the tests of the project's own checks |
+| `tests/` | generated cases, unit benches, the four-state reset check and the tests of the project's own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | ORFS settings and the floorplan, pin, grid, scan and hook scripts |
-| `scripts/` | own checks: floorplan, scan chains, scan shift, SLVT share, insertion delay, network length; layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS settings; floorplan, pin, grid, scan, clock-tree hook, ECO and view scripts |
+| `scripts/` | own checks: floorplan, scan chains, scan shift, SLVT share, insertion delay, network length; hold buffers per macro, routing-usage map, layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, layout picture and routing-usage map |
 
 ## Building and testing
 
@@ -66,15 +66,28 @@ The test command is
 It runs the sign-off function checks (lock, design, bench, goals, coverage,
 mutants), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
-the SLVT and scan-chain checks and the four-state reset check. It takes about 24 minutes on 15 cores. `make` alone
-builds through placement; `make cts`, `make route` and `make final` continue
-to the GDS, and `make signoff` runs the whole sign-off. Each stage reruns
-only when the content of its inputs changes. Results go to `build/`, which is best made a link to a
+the SLVT and scan-chain checks and the four-state reset check. It took 26.5
+minutes from an empty `build/` at b4e2f87.
+
+`make` alone builds through placement. `make cts`, `make route` and
+`make final` continue to the routed and filled database and its GDS, and
+`make eco` repairs the last timing, slew and port-buffer misses on it
+(`flow/eco_start.tcl`, `flow/eco.tcl`) and writes the final database, netlist,
+SPEF and GDS to `build/flow/results/lce_eco/`. `make signoff` builds all of
+that from a clean checkout and runs the sign-off command with every group in
+both modes, then the project's own scripts: SLVT share, scan chains, scan
+shift simulation, insertion delay, transpose-network length, the floorplan
+check, the four-state reset check, hold buffers per macro and the routing-usage
+map. `make views` writes the hand-off views to `build/views/` (GDS, LEF
+abstract, SS and FF Liberty each from a session with only its corner loaded,
+netlist, SPEF, and the SDC of each mode), and `make pictures` the layout
+picture and the routing-usage map. Each stage reruns only when the content of
+its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform (`FLOW_HOME`), Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout with its Python module
+read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 (`PYTHON_EXE`), and Python 3 with NumPy.
 
 ## Open work

@@ -187,6 +187,44 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A new or moved cell can take the access points of its neighbours' pins,
+# and the router then stops at them (DRT-1231). The nets of every cell that
+# abuts a new or moved one in its row lose their wires too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry left right other
+        if {$other eq $inst || $right < [$box xMin] || $left > [$box xMax]} {
+            continue
+        }
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+}
+puts "eco: $neighbours cells abut a new or moved cell"
+
 set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
@@ -208,8 +246,36 @@ puts "eco: [dict size $changed_nets] nets rerouted for $changed_insts new, resiz
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The router can stop at a pin that has lost its access point (DRT-1231),
+# on a net that the repair did not touch. That net's wires are cleared, and
+# routing starts again. The pin is read from this step's own log, since the
+# error carries only its number.
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set log        $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set blocked    {}
+while {[catch {detailed_route {*}$route_args} message]} {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point[^\n]*\n?$} [string trimright $text] -> pin] &&
+        ![regexp {.*DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco: detailed routing stopped: $message"
+    }
+    if {$pin in $blocked || [llength $blocked] >= 5} {
+        error "eco: detailed routing stopped again at $pin"
+    }
+    lappend blocked $pin
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for the blocked pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [$net getName] cleared for the blocked pin $pin"
+}
 
 # Antennas as in the flow's routing step
 set round 0

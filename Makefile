@@ -152,6 +152,9 @@ ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 8
 
+# 1 adds buffers and routes the changed nets again; 0 swaps flavours only
+ECO_ROUTE        := 0
+
 ORFS_ECO = $(ORFS_BACK) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
            LOG_DIR=$(WORK)/logs/lce_eco \
            REPORTS_DIR=$(WORK)/reports/lce_eco \
@@ -161,7 +164,7 @@ ORFS_ECO = $(ORFS_BACK) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.want: $(STAMPS)/final.done FORCE
-	$(call hash_inputs,$(ECO_INPUTS),$(BACK_CORES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call hash_inputs,$(ECO_INPUTS),$(BACK_CORES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.want
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/lce_eco $(WORK)/reports/lce_eco $(WORK)/objects/lce_eco
@@ -170,7 +173,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want
 	    REPORTS_DIR=$(WORK)/reports/lce_eco LOG_DIR=$(WORK)/logs/lce_eco \
 	    LCE_ECO_RESULTS=$(abspath $(ECO_RESULTS))
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
-	    LCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LCE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	    LCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LCE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    LCE_ECO_ROUTE=$(ECO_ROUTE)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds

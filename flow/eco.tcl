@@ -32,6 +32,49 @@ proc eco_report {title} {
 eco_report "before"
 
 # ----------------------------------------------------------------------------
+# Swaps only
+# ----------------------------------------------------------------------------
+
+# Without LCE_ECO_ROUTE the ECO changes only threshold-voltage flavours, which
+# keep every footprint and pin, so the routed wires stay as they are. On this
+# block a routed ECO took about 35 minutes a routing attempt and stopped at
+# pins without access points (DRT-1231).
+proc eco_swap_only {block} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_timing -setup -setup_margin $::env(LCE_ECO_SETUP_MARGIN) -sequence vt_swap
+
+    # An input's port buffer on a hold path with less than the margin goes
+    # to its RVT flavour, the slowest one
+    set margin $::env(LCE_ECO_HOLD_MARGIN)
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF\w+_ASAP7_75t)_(L|SL)$} $master -> stem]} {
+                continue
+            }
+            set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+            if {$slack < $margin} {
+                puts "eco: [$inst getName] $master to ${stem}_R, hold slack [format %.1f $slack] ps"
+                replace_cell [get_cells [$inst getName]] ${stem}_R
+            }
+        }
+    }
+}
+
+if {!$::env(LCE_ECO_ROUTE)} {
+    eco_swap_only $block
+    eco_report "after"
+    write_db $eco_dir/6_1_fill.odb
+    write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+    puts "eco: written $eco_dir/6_1_fill.odb"
+} else {
+
+# ----------------------------------------------------------------------------
 # Starting state
 # ----------------------------------------------------------------------------
 
@@ -309,3 +352,4 @@ check_placement
 write_db $eco_dir/6_1_fill.odb
 write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
 puts "eco: written $eco_dir/6_1_fill.odb"
+}

@@ -90,15 +90,28 @@ OpenROAD-flow-scripts and its ASAP7 platform (`FLOW_HOME`), Yosys with
 read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 (`PYTHON_EXE`), and Python 3 with NumPy.
 
-## Open work
+## Open work and known weaknesses
 
-- A scripted ECO stage on the routed database for the last setup, hold and
-  slew misses (`make eco` is not written yet).
-- A route of the cloned-gate clock tree of `runs/04_insertion_study.rst`,
-  whose SRAM clock pins have 1.4 ps of margin by the global-route estimate.
-- The shift-mode constraint of `rst_n` and buffers on the scan ports.
-- The RTL-to-netlist comparison of sign-off (`rtl`), and the checks that
-  the first pass did not complete.
+- The clock-tree step names each SRAM clock net after its buffer. Yosys then
+  refuses the routed netlist and SPEF drops those nets' parasitics, so the ECO
+  start renames them (`flow/eco_start.tcl`). The clock-tree step takes the
+  new names at its next change.
+- The ECO's detailed route visits the whole die in every pass and took about
+  35 minutes an attempt. It stopped at a pin without access point
+  (DRT-1231) on a net that the repair had not touched, and now clears that
+  net and routes again.
+- Icarus 13 cannot select inside packed arrays of two or more dimensions by a
+  loop variable, which `lce_cmul`, `lce_kernel_w8` and `lce_output_convert`
+  do since 533d2d8. The four-state reset check compiles those three files with
+  the arrays declared unpacked (`tests/reset4/unpacked.patch`, declarations
+  only). The RTL takes the same form at its next change.
+- Two control mutants survive: `u_sequencer.armed` armed outside pass 0 and
+  the frame unit's beat-1 wait ignored. Neither changes any output, because
+  `permit` is always 1 outside pass 0 and the skid buffer's full condition
+  already holds `in_tready` low. A formal comparison of the frame unit with
+  and without the mutant, and a proof on the sequencer with a simplified
+  drain model, support this; neither is kept in the repository, and no test
+  was found that catches either mutant.
 - The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because

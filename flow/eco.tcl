@@ -40,8 +40,41 @@ eco_report "before"
 # block a routed ECO took about 35 minutes a routing attempt and stopped at
 # pins without access points (DRT-1231).
 proc eco_swap_only {block} {
-    set_dont_use $::env(DONT_USE_CELLS)
-    repair_timing -setup -setup_margin $::env(LCE_ECO_SETUP_MARGIN) -sequence vt_swap
+    # Each round moves every cell that drives a pin of a path under the
+    # setup margin one flavour faster (RVT to LVT, LVT to SLVT). The
+    # resizer's own vt_swap sequence stopped with a segmentation fault here.
+    set margin $::env(LCE_ECO_SETUP_MARGIN)
+    for {set round 1} {$round <= 4} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max $margin \
+                       -group_path_count 1000 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set swapped [dict create]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {[dict exists $swapped $name]} {
+                    continue
+                }
+                if {![regexp {^(\w+_ASAP7_75t)_(R|L)$} [get_property $cell ref_name] -> stem flavour]} {
+                    continue
+                }
+                set faster [dict get {R L L SL} $flavour]
+                if {[get_lib_cells -quiet */${stem}_$faster] eq ""} {
+                    continue
+                }
+                replace_cell $cell ${stem}_$faster
+                dict set swapped $name 1
+            }
+        }
+        puts "eco: round $round, [llength $paths] endpoints under [format %.0f $margin] ps, [dict size $swapped] cells swapped"
+    }
 
     # An input's port buffer on a hold path with less than the margin goes
     # to its RVT flavour, the slowest one

@@ -84,6 +84,9 @@ proc eco_swap_only {block} {
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
             continue
         }
+        if {[$net getSigType] eq "CLOCK" || [get_clocks -quiet [$bterm getName]] ne ""} {
+            continue
+        }
         foreach iterm [$net getITerms] {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]

@@ -13,7 +13,7 @@ import time
 
 ROOT      = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BENCH     = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
-CELL_GATE = os.path.join(ROOT, "tests", "scan", "ICGx1_ASAP7_75t_R.sv")
+CELL_GATES = sorted(glob.glob(os.path.join(ROOT, "tests", "scan", "ICG*.sv")))
 MACROS    = sorted(glob.glob(os.path.join(ROOT, "tb", "macros", "*.sv")))
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -152,7 +152,7 @@ def main():
         os.path.join(args.work, "cells.log"))
 
     # Physical cells without pins are stubbed, and anything else must have a model
-    models = [cells, CELL_GATE] + MACROS
+    models = [cells] + CELL_GATES + MACROS
     defined = defined_modules(models) | {"lce"}
     stubs = sorted(pinless - defined)
     missing = sorted(used - defined - set(stubs))

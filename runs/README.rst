@@ -10,8 +10,9 @@ Each run of the flow that decided something is listed in the following
 table with the record that explains it. Slack is setup at the slow corner in
 ``func`` and hold at the fast corner. Up to run 4 the clocks are ideal and
 the parasitics are placement estimates; runs 5 to 8 use the built tree with
-placement estimates, and run 9 gives sign-off's figures from its own
-extraction of the routed database. Area is the
+placement estimates, and runs 9 and 10 give sign-off's figures from its own
+extraction of the routed database. Run 10 is the first full pass, built by
+``make signoff`` from a clean checkout. Area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -32,9 +33,13 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
                                          (copies)    global route
 9       route, GDS, sign-off (05)        26a3b1f     GDS,          -3.7      -17       -7.8         0         0    11,950.7
                                                      sign-off
+10      first full pass (06)             533d2d8,    ECO,          +45.3     0         +3.0         0         0    12,141.1
+                                         ECO of      sign-off
+                                         dacf1e5
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
-``placed.png`` (run 3) and ``routed.png`` (run 9), with the macros in dark
-blue, flip-flops coloured by unit and other cells in grey.
+``placed.png`` (run 3) and ``routed.png`` (run 10), with the macros in dark
+blue, flip-flops coloured by unit and other cells in grey, and
+``congestion.png`` is the routing-usage map of run 10.

@@ -9,14 +9,14 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 9): macros in dark blue, flops coloured by unit](runs/routed.png)
+![Routed lce (run 10): macros in dark blue, flops coloured by unit](runs/routed.png)
 
-The block is **not signed off**. The RTL, its testbench and the flow to GDS
-are complete, and the first sign-off pass on the routed block (run 9) leaves
-small setup, hold and slew misses, the clock insertion delay at the slow corner,
-the shift-mode reset constraint, scan port buffers and an undiagnosed
-RTL-to-netlist comparison open. They are listed with their figures in
-`signoff/pending`.
+The block is **signed off**: run 10, the first full pass, built by
+`make signoff` from a clean checkout, gives SIGNOFF PASS with every check of
+the `signoff` command passing and an empty pending list, and all of the
+project's own scripts pass (`runs/06_first_full_pass.rst`). The timing ECO of
+that run changes threshold-voltage flavours only, since the routed form of
+the ECO did not complete on this block (see Open work).
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
@@ -25,22 +25,26 @@ Specification, section 8, which also gives the frozen outline).
 ## Targets and results
 
 The targets are those of the specification (`signoff/lce.limits.toml` and
-`doc/specification.rst`). Each result names the run in `runs/` that gave it.
+`doc/specification.rst`). Every result comes from run 10, the first full pass
+(`runs/06_first_full_pass.rst`): `make signoff` from a clean checkout of
+533d2d8, with the swap-only timing ECO of dacf1e5.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | -3.7 ps setup on 10 endpoints (sign-off extraction) | run 9, 26a3b1f |
-| Hold at FF, 8 ps uncertainty | 0 ps | -7.8 ps on 8 scan-input endpoints | run 9 |
-| Configuration clock, 120 ps uncertainty | 250 MHz | met | run 9 |
-| Crossings and resets bounded | 1.0 ns max delay | crossings, constrained and exceptions pass; in `shift` the bypassed `rst_n` misses the bound by 150 ps | run 9 |
-| Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 | run 3, bench `test=workload` |
-| Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 | run 3, bench `test=workload` |
-| Outline | 1.4:1, 48% start | 214.49 x 153.09 um (1.401), 48.4% | run 3 |
-| SLVT share | at most 35% of cells | 4.43% | runs 3 and 4 |
-| Insertion delay | at most 350 ps | 478.1 ps worst at SS, 314.5 ps at FF (extracted, tree of run 7); 348.6 ps worst with the cloned-gate tree (global-route estimate, committed in 140a117, not routed) | runs 9 and 8 |
-| Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS (estimate: SRAM power is the locked figure) | run 9 |
-| Transpose-network routed length | median at most 1.25 x Steiner | 1.007 (515 nets) | run 9 |
-| Size | about 52,000 placed cells | 89,786 in the final database (84,931 + 4,855 taps) | run 9, `runs/01_sizing.rst` |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +45.3 ps setup at SS in `func` (+756 ps in `shift`), TNS 0 |
+| Hold, 8 ps uncertainty | 0 ps at every corner | +3.0 ps at FF, +15.4 ps at TT, +31.2 ps at SS, in both modes |
+| Configuration clock, 120 ps uncertainty | 250 MHz | met |
+| Crossings and resets bounded | 1.0 ns max delay | crossings 7 of 7; constrained, sdc and exceptions pass |
+| Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 (bench `test=workload`) |
+| Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 |
+| Outline | frozen at 533d2d8 | die 219.024 x 157.680 um, core 214.704 x 153.360 um, 48.0% at the floorplan |
+| SLVT share | at most 35% of cells | 6.07% |
+| Insertion delay | at most 350 ps | 309.3 ps worst and 280.5 ps mean at SS, 203.9 ps at FF (extracted) |
+| Port skew at the stream ports | 50 ps (5% of the period) | 21.1 ps at SS |
+| Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS (SRAM power is the locked figure) |
+| Transpose-network routed length | median at most 1.25 x Steiner | 1.006 |
+| Scan | 9 chains, shift through each | all 9 pass on the final netlist |
+| Size | about 52,000 placed cells | 88,453 in the final database with 4,862 taps (`runs/01_sizing.rst`) |
 
 ## Layout of the repository
 

@@ -70,8 +70,8 @@ The test command is
 It runs the sign-off function checks (lock, design, bench, goals, coverage,
 mutants), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
-the SLVT and scan-chain checks and the four-state reset check. It took 26.5
-minutes from an empty `build/` at b4e2f87.
+the SLVT and scan-chain checks and the four-state reset check. It took 17
+minutes from an empty `build/` at 41dd244.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and

@@ -58,7 +58,7 @@ PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES) \
 
 BACK_FILES       = $(FLOW_FILES) flow/backend.mk $(SDC_FILES)
 CTS_INPUTS       = $(RESULTS)/3_place.odb $(BACK_FILES) \
-                   flow/pre_cts.tcl flow/post_cts.tcl
+                   flow/pre_cts.tcl flow/post_cts.tcl flow/name_check.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb $(BACK_FILES) \
                    flow/pre_global_route.tcl
 FINAL_INPUTS     = $(RESULTS)/5_2_route.odb $(BACK_FILES)
@@ -144,11 +144,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 
 # The last setup, hold, slew and port-buffer misses are repaired on the
 # routed database by flow/eco.tcl, with parasitics that flow/eco_start.tcl
-# extracts from the database after it renames nets that SPEF misreads. Its
+# extracts once it has found no net named after an instance. Its
 # database then gets the flow's final report and GDS in a folder of its own,
 # which holds the views that sign-off reads.
 ECO_RESULTS := $(FLOW_DIR)/results/lce_eco
-ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl
+ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl \
+               flow/name_check.tcl
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 8
 
@@ -226,6 +227,12 @@ check-floorplan: $(STAMPS)/place.done
 test-check-floorplan: $(STAMPS)/place.done
 	$(OPENROAD_PYTHON) tests/floorplan/check_floorplan_test.py $(RESULTS)
 
+# The flow's stop on a net named after an instance, on the placed database
+.PHONY: test-name-check
+test-name-check: $(STAMPS)/place.done
+	LCE_ROOT=$(CURDIR) LCE_DB=$(RESULTS)/3_place.odb \
+	    openroad -no_init -no_splash -exit tests/checks/name_check_test.tcl
+
 # ----------------------------------------------------------------------------
 # Function and CI
 # ----------------------------------------------------------------------------
@@ -251,7 +258,7 @@ own-checks: $(STAMPS)/place.done
 	$(OPENROAD_PYTHON) scripts/check_scan.py --db $(RESULTS)/3_place.odb --chains $(RESULTS)/scan_chains.txt
 	$(MAKE) -C tests/reset4
 
-ci: mutants place check-floorplan test-check-floorplan early own-checks
+ci: mutants place check-floorplan test-check-floorplan test-name-check early own-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off

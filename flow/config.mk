@@ -60,10 +60,18 @@ export SYNTH_ARGS             = -noabc -nofsm
 # ----------------------------------------------------------------------------
 
 # ORFS needs a starting outline. flow/floorplan.tcl replaces it with the
-# one derived from the netlist after the scan flops are swapped in.
+# frozen one below.
 export CORE_UTILIZATION  = 48
 export CORE_ASPECT_RATIO = 0.714
 export CORE_MARGIN       = 2.16
+
+# Frozen outline (specification, section 8): core 214.704 x 153.360 um at
+# (2.16, 2.16) um, die 219.024 x 157.680 um. It was derived once from the
+# frozen netlist at 48 % utilization and aspect 1.4, and is now a fixed
+# figure, so that no synthesis setting can move it. flow/floorplan.tcl
+# still prints the utilization that the netlist reaches in it.
+export LCE_CORE_WIDTH    = 214.704
+export LCE_CORE_HEIGHT   = 153.360
 
 export LCE_UTILIZATION   = 0.48
 export LCE_ASPECT        = 1.4

@@ -15,7 +15,10 @@ set eco_dir $::env(RESULTS_DIR)
 
 # Both corners get the extraction of flow/eco_start.tcl. Read once, a SPEF
 # annotates only one corner, and the fast corner's hold reads wrong.
+# The ECO judges the ports by the sign-off budgets: the port-path hold
+# margin of the flow's SDC is the flow's repair target, not the ECO's.
 set ::clock_tree_built 1
+set ::lce_port_hold_margin 0
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $eco_dir/7_0_start.spef

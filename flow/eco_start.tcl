@@ -13,16 +13,10 @@ file mkdir $eco_dir
 # Net names
 # ----------------------------------------------------------------------------
 
-# SPEF reads a node NAME:N as pin N of instance NAME, so a net named after
-# an instance (the SRAM clock buffers' nets) loses its parasitics there.
-# Such a net gets the suffix _net.
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "eco_start: net $name renamed ${name}_net"
-    }
-}
+# The clock-tree step names its nets itself; a net that bears the name of an
+# instance stops the ECO here, before extraction would drop its parasitics.
+source $::env(LCE_ROOT)/flow/name_check.tcl
+lce_check_net_names eco_start
 
 # The database is written before extraction, which reorders the wires
 write_db $eco_dir/7_0_start.odb

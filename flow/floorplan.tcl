@@ -33,10 +33,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $::env(LCE_UTILIZATION)}]
-set core_height [snap [expr {sqrt($core_area / $::env(LCE_ASPECT))}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+# The outline is frozen. The derivation from utilization and aspect is
+# printed beside it, and a fixed figure off the site or row grid stops the
+# flow.
+set derived_area   [expr {($cell_area + $macro_area) / $::env(LCE_UTILIZATION)}]
+set derived_height [snap [expr {sqrt($derived_area / $::env(LCE_ASPECT))}] $row_height]
+set derived_width  [snap [expr {$derived_area / $derived_height}] $site_width]
+
+set core_width  $::env(LCE_CORE_WIDTH)
+set core_height $::env(LCE_CORE_HEIGHT)
+foreach {figure value pitch} [list width $core_width $site_width height $core_height $row_height] {
+    if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+        error "floorplan: core $figure $value um is off the $pitch um grid"
+    }
+}
 set margin      $::env(CORE_MARGIN)
+
+puts [format "floorplan: frozen core %.3f x %.3f um; the netlist alone would give %.3f x %.3f um" \
+    $core_width $core_height $derived_width $derived_height]
 
 set core_lx $margin
 set core_ly $margin

@@ -18,3 +18,28 @@ set_multicycle_path 9  -hold  -from [get_ports scan_en]
 # the cfg_clk chain, and after the tree it asked for 500 ps across the die.
 # scan_en has the shift period there too.
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
+# Port-path hold margin. The block is instanced 64 times, and a parent's
+# flat timing reads port-path hold a few picoseconds worse than the block
+# alone, so the block keeps at least 10 ps of hold slack at FF on every path
+# from an input port and to an output port (integration notes, port
+# budgets). The flow repairs those paths against minimum external delays
+# that lie this far below the sign-off budgets, on top of the flow's
+# HOLD_SLACK_MARGIN, so that the margin outlasts the step from placement
+# estimates to extracted parasitics. The resets carry no hold relation and
+# keep their budget. The ECO sets the margin to 0 and judges the sign-off
+# budgets.
+if {![info exists ::lce_port_hold_margin]} {
+    set ::lce_port_hold_margin 15
+}
+set lce_port_min [expr {-$::lce_port_hold_margin}]
+foreach {reference inputs outputs} [list \
+        $outside     $in_inputs       $in_outputs \
+        $outside     $x2_inputs       $x2_outputs \
+        $outside     $out_inputs      $out_outputs \
+        $cfg_outside $cfg_inputs      $cfg_outputs \
+        $outside     $test_inputs     $test_outputs \
+        $cfg_outside $cfg_test_inputs $cfg_test_outputs] {
+    set_input_delay  {*}$reference -min $lce_port_min $inputs
+    set_output_delay {*}$reference -min $lce_port_min $outputs
+}

@@ -114,9 +114,11 @@ foreach entry $::lce_macro_clock_pins {
         [list [expr {abs($y - [$outline yMin])}] $x [expr {[$outline yMin] - 2 * $dbu}]] \
         [list [expr {abs($y - [$outline yMax])}] $x [expr {[$outline yMax] + $dbu}]]]] 0]
 
-    set name   [string map {. _ \\ {} [ _ ] _} clkbuf_sram_${inst_name}_$pin_name]
-    set buffer [odb::dbInst_create $block $sram_master $name]
-    set net    [odb::dbNet_create $block $name]
+    # The buffer and its net take names of their own, since a net named
+    # after an instance is misread by SPEF readers and refused by Yosys
+    set stem   [string map {. _ \\ {} [ _ ] _} sram_${inst_name}_$pin_name]
+    set buffer [odb::dbInst_create $block $sram_master clkbuf_$stem]
+    set net    [odb::dbNet_create $block clknet_$stem]
     $net setSigType CLOCK
     $buffer setLocation [lindex $place 1] [lindex $place 2]
     $buffer setPlacementStatus PLACED
@@ -126,6 +128,9 @@ foreach entry $::lce_macro_clock_pins {
     puts [format "post_cts: %-24s %-5s from %-32s %6.1f um" $inst_name $pin_name \
         [$feed getName] [expr {double($shortest) / $dbu}]]
 }
+
+source $::env(LCE_ROOT)/flow/name_check.tcl
+lce_check_net_names post_cts
 
 # ----------------------------------------------------------------------------
 # Repair against the built tree

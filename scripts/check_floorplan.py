@@ -156,6 +156,36 @@ def check_outline(report, block):
                  f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (plan {ASPECT} +-{ASPECT_TOL})")
 
 
+# The frozen outline of the specification (section 8): the die, the core
+# and its origin are fixed figures of the flow's settings, and the placed
+# design must carry exactly those. The die area stays within the outline
+# goal of the limits.
+DIE_AREA_GOAL = 34536.0
+OUTLINE_TOL   = 0.0005
+
+
+def check_frozen_outline(report, block, settings):
+    try:
+        width = float(settings["LCE_CORE_WIDTH"])
+        height = float(settings["LCE_CORE_HEIGHT"])
+        margin = float(settings["CORE_MARGIN"])
+    except (KeyError, ValueError) as error:
+        report.check(False, f"frozen outline not readable from the flow's settings ({error})")
+        return
+    want_core = (margin, margin, margin + width, margin + height)
+    want_die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+    core = box_um(block, block.getCoreArea())
+    die = box_um(block, block.getDieArea())
+    same_core = all(abs(a - b) <= OUTLINE_TOL for a, b in zip(core, want_core))
+    same_die = all(abs(a - b) <= OUTLINE_TOL for a, b in zip(die, want_die))
+    report.check(same_core, "core ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}) um (frozen ({:.3f}, {:.3f}) to ({:.3f}, {:.3f}))"
+                 .format(*core, *want_core))
+    report.check(same_die, "die {:.3f} x {:.3f} um (frozen {:.3f} x {:.3f})"
+                 .format(die[2] - die[0], die[3] - die[1], want_die[2], want_die[3]))
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check(area <= DIE_AREA_GOAL, f"die area {area:.1f} um2 (goal at most {DIE_AREA_GOAL:.0f})")
+
+
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
@@ -380,6 +410,7 @@ def main():
 
     print(f"Placement {args.placed}")
     placed = load(args.placed)
+    check_frozen_outline(report, placed, settings)
     check_srams(report, placed)
     check_keepouts(report, placed, settings)
     check_pins(report, placed)

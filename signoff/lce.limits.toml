@@ -123,3 +123,13 @@ max    = 0
 figure = "channel_switch_cycles_over_budget"
 value  = "bench_channel_switch_cycles - (6144 / bench_lanes + 336)"
 max    = 0
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Frozen with the RTL: die 219.024 x 157.680 um (34,535.7 um2), rounded up
+# to the whole square micron
+[[goal]]
+figure = "die_area_um2"
+max    = 34536

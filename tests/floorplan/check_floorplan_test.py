@@ -67,7 +67,13 @@ def move_input_pin(block):
     bpin.setPlacementStatus("PLACED")
 
 
+def widen_die(block):
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 2160, die.yMax()))
+
+
 BROKEN = [
+    ("the die widened by 2.16 um past the frozen outline", widen_die),
     ("a bank rotated so its pins face away from the band", rotate_bank),
     ("the frame store moved off its corner", move_frame_store),
     ("the buffer room at the pin faces removed", drop_buffer_room),

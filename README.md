@@ -109,13 +109,13 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   do since 533d2d8. The four-state reset check compiles those three files with
   the arrays declared unpacked (`tests/reset4/unpacked.patch`, declarations
   only). The RTL takes the same form at its next change.
-- Two control mutants survive: `u_sequencer.armed` armed outside pass 0 and
-  the frame unit's beat-1 wait ignored. Neither changes any output, because
-  `permit` is always 1 outside pass 0 and the skid buffer's full condition
-  already holds `in_tready` low. A formal comparison of the frame unit with
-  and without the mutant, and a proof on the sequencer with a simplified
-  drain model, support this; neither is kept in the repository, and no test
-  was found that catches either mutant.
+- Two control mutants survive the testbench: mutant 108 (`u_sequencer.armed`
+  armed outside pass 0) and mutant 109 (the frame unit's beat-1 wait
+  ignored). No bench run shows either at an output. Reading the RTL suggests
+  that neither can change an output, since `permit` is always 1 outside
+  pass 0 and the skid buffer's full condition already holds `in_tready` low,
+  but no proof of this is in the repository, and no test was found that
+  catches either mutant.
 - The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because

@@ -15,7 +15,8 @@ Document                       Content
 Cagayan-LCE Specification      function, arithmetic, memories, clocking, floorplan and
                                targets
 Cagayan-LCE Interface          ports, registers, protocols, concurrent requests and resets
-Cagayan-LCE Integration Notes  clocks, resets, port budgets, scan, power, host rules and
-                               hand-off views
+Cagayan-LCE Integration Notes  outline, pins, supplies, clocks, resets, port budgets,
+                               scan, power, host rules, hand-off views and the reference
+                               model
 Cagayan-LCE Design Review      faults found in the plan, their fixes and their tests
 =============================  ===========================================================

@@ -117,6 +117,11 @@ if {!$::env(LCE_ECO_ROUTE)} {
 # Starting state
 # ----------------------------------------------------------------------------
 
+set eco_clock [clock seconds]
+proc eco_elapsed {} {
+    return [format "%.1f min" [expr {([clock seconds] - $::eco_clock) / 60.0}]]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -241,11 +246,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# New cells keep two sites from their neighbours. Abutting an old cell, a
+# new one took the access points of its pins, and the router then met M1
+# spacing and pins without access point.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+if {[llength $added]} {
+    set_placement_padding -instances [get_cells $added] -left 2 -right 2
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+puts "eco: [llength $added] new cells, [llength $locked] cells locked during legalization"
 
 # ----------------------------------------------------------------------------
 # Changed nets
@@ -270,8 +288,9 @@ foreach inst [$block getInsts] {
     }
 }
 # A new or moved cell can take the access points of its neighbours' pins,
-# and the router then stops at them (DRT-1231). The nets of every cell that
-# abuts a new or moved one in its row lose their wires too.
+# and the router then stops at them (DRT-1231). The nets of every cell
+# within half a micron of a new or moved one in its row lose their wires
+# too.
 set rows [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE"} {
@@ -281,6 +300,7 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set neighbours 0
+set reach      [expr {[$block getDbUnitsPerMicron] / 2}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -293,7 +313,7 @@ foreach inst [$block getInsts] {
     }
     foreach entry [dict get $rows [$box yMin]] {
         lassign $entry left right other
-        if {$other eq $inst || $right < [$box xMin] || $left > [$box xMax]} {
+        if {$other eq $inst || $right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
             continue
         }
         incr neighbours
@@ -305,7 +325,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: $neighbours cells abut a new or moved cell"
+puts "eco: $neighbours cells lie within 0.5 um of a new or moved cell"
 
 set removed 0
 foreach name [dict keys $before] {
@@ -327,6 +347,7 @@ puts "eco: [dict size $changed_nets] nets rerouted for $changed_insts new, resiz
 
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts "eco: global route done at [eco_elapsed]"
 
 # The router can stop at a pin that has lost its access point (DRT-1231),
 # on a net that the repair did not touch. That net's wires are cleared, and
@@ -356,8 +377,9 @@ while {[catch {detailed_route {*}$route_args} message]} {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: wires of [$net getName] cleared for the blocked pin $pin"
+    puts "eco: wires of [$net getName] cleared for the blocked pin $pin at [eco_elapsed]"
 }
+puts "eco: detailed route done at [eco_elapsed], [llength $blocked] restarts"
 
 # Antennas as in the flow's routing step
 set round 0

@@ -5,10 +5,15 @@
 include = "signoff/lce.limits.toml"
 design  = "design.json"
 
+# The final database is the swap-only ECO's. The routed ECO's result is
+# judged with -D eco=lce_eco_route.
+[vars]
+eco = "lce_eco"
+
 [files]
 synth = "build/flow/results/lce/1_synth.v"
-odb   = "build/flow/results/lce_eco/6_final.odb"
-gds   = "build/flow/results/lce_eco/6_final.gds"
+odb   = "build/flow/results/$eco/6_final.odb"
+gds   = "build/flow/results/$eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

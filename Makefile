@@ -305,6 +305,8 @@ signoff: views
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) -C tests/reset4 || failed=1; \
 	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb || failed=1; \
+	scripts/check_port_hold.sh $(ECO_RESULTS)/6_final.odb build/signoff_full/parasitics/FF.spef \
+	    build/signoff_full || failed=1; \
 	python3 scripts/congestion_map.py $(ECO_RESULTS)/6_final.def \
 	    --out build/checks/congestion.png || failed=1; \
 	exit $$failed

@@ -246,24 +246,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# New cells keep two sites from their neighbours. Abutting an old cell, a
-# new one took the access points of its pins, and the router then met M1
-# spacing and pins without access point.
+# New and resized cells keep two sites from their neighbours. Abutting an
+# old cell, a new one took the access points of its pins, and the router
+# then met M1 spacing and pins without access point.
 set added {}
+set padded {}
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $name
+        lappend padded $name
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend padded $name
     }
 }
-if {[llength $added]} {
-    set_placement_padding -instances [get_cells $added] -left 2 -right 2
+if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left 2 -right 2
 }
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-puts "eco: [llength $added] new cells, [llength $locked] cells locked during legalization"
+puts "eco: [llength $added] new cells, [llength $padded] padded, [llength $locked] locked during legalization"
 
 # ----------------------------------------------------------------------------
 # Changed nets

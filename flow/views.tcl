@@ -35,9 +35,11 @@ if {$view eq "liberty"} {
     puts -nonewline $file $text
     close $file
 }
+# The parasitics come first, since the port budgets of the SDC take their
+# reference register from the extracted clock arrivals
+read_spef $::env(LCE_VIEW_SPEF)
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(LCE_VIEW_SPEF)
 
 # ----------------------------------------------------------------------------
 # Views

@@ -218,6 +218,15 @@ views: $(STAMPS)/$(ECO_NAME).done
 	done
 	ls -l $(VIEWS)
 
+# The LEF against the final layout and the floorplan, and each Liberty model
+# in a parent netlist against the flat block's port timing at its corner
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS) \
+	    --db $(ECO_RESULTS)/6_final.odb --def $(ECO_RESULTS)/6_final.def \
+	    --spef $(ECO_RESULTS)/6_final.spef --netlist $(ECO_RESULTS)/6_final.v \
+	    --work build/checks/views
+
 # The committed views under views/ are copies of build/views, which
 # sign-off compares with the ones it has just rebuilt ([[rebuilt]])
 .PHONY: commit-views
@@ -302,6 +311,7 @@ signoff: views
 	scripts/check_insertion.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || failed=1; \
 	$(OPENROAD_PYTHON) scripts/check_network_length.py $(ECO_RESULTS)/6_final.odb || failed=1; \
 	$(MAKE) check-floorplan || failed=1; \
+	$(MAKE) check-views || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) -C tests/reset4 || failed=1; \
 	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb || failed=1; \

@@ -19,7 +19,8 @@ file mkdir $out
 
 # The model is written from the constraints without their port driver,
 # which would otherwise add the driver's delay to every arc and hide hold
-# at the parent.
+# at the parent, and without their port loads, which the model would count
+# into its pin capacitances and output delays on top of the parent's own.
 set ::clock_tree_built 1
 set sdc $::env(LCE_ROOT)/constraints/lce_$mode.sdc
 if {$view eq "liberty"} {
@@ -29,6 +30,10 @@ if {$view eq "liberty"} {
     set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
     if {$count != 1} {
         error "views: $count set_driving_cell lines in $sdc, one expected"
+    }
+    set count [regsub -all -line {^set_load .*$} $text {} text]
+    if {$count != 2} {
+        error "views: $count set_load lines in $sdc, two expected"
     }
     set sdc $out/lce_${mode}_model.sdc
     set file [open $sdc w]

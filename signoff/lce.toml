@@ -94,3 +94,19 @@ modes  = ["func"]
 from   = ["cfg_rst_n"]
 to     = ["u_cfg_reset.first_stage", "u_cfg_reset.second_stage"]
 reason = "configuration reset pin, synchronized in cfg_clk with asynchronous assertion"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lce.lef"
+built     = "build/views/lce.lef"
+
+[[rebuilt]]
+committed = "views/lce_*.lib"
+built     = "build/views/lce_*.lib"
+
+[[rebuilt]]
+committed = "views/lce_*.sdc"
+built     = "build/views/lce_*.sdc"

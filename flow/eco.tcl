@@ -122,6 +122,13 @@ proc eco_elapsed {} {
     return [format "%.1f min" [expr {([clock seconds] - $::eco_clock) / 60.0}]]
 }
 
+# Flavour swaps come first, since they keep every footprint and wire. The
+# repair below then adds and resizes only what the swaps leave, and fewer
+# nets go back to the router: with 251 resized cells its third pass stopped
+# at pins without access point (DRT-1231).
+eco_swap_only $block
+eco_report "after the swaps"
+
 remove_fillers
 global_route -start_incremental
 

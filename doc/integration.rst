@@ -23,8 +23,8 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 10, the last full run of the
-flow, and each table names the run that gave them. The SRAM macros have
+Figures of the implementation are taken from run 13, the release run, and
+each table names the run that gave them. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
 power and the IR drop.
@@ -34,11 +34,11 @@ power and the IR drop.
 
 Signals are routed on M1 to M7. Every signal pin is a 0.024 x 0.084 um shape
 at the die edge, on M4 on the west and east edges and on M5 on the north and
-south edges. The LEF abstract of run 10 places the pins as in the following
+south edges. The LEF abstract of run 13 places the pins as in the following
 table, which gives the extent of each group along its edge.
 
 =====  =====  ====  =============================================  ==========================
-Edge   Layer  Pins  Ports                                          Extent, run 10 (um)
+Edge   Layer  Pins  Ports                                          Extent, run 13 (um)
 =====  =====  ====  =============================================  ==========================
 west   M4     132   ``in_*``                                       y = 46.188 to 58.764
 east   M4     67    ``x2_*``                                       y = 78.924 to 85.260
@@ -59,7 +59,7 @@ wire of the parent can cross the block.
 ``VDD`` and ``VSS`` are pins on M9, along the straps of the block's M8 and M9
 mesh. Each is a set of vertical straps from y = 2.151 um to y = 155.529 um.
 The straps come in pairs, with each ``VSS`` strap 2.0 um to the left of its
-``VDD`` strap. The following table gives them as the LEF abstract of run 10
+``VDD`` strap. The following table gives them as the LEF abstract of run 13
 has them.
 
 =======  =====  ======  ==========  ==========  ===========================
@@ -98,28 +98,29 @@ block's registers. Because the block's own insertion delay is limited to
 difference ahead of the ``clk`` pin.
 
 The following table gives the insertion delay and the mean arrival at each
-corner for which run 10 has a figure.
+corner for which run 13 has a figure.
 
 =============================================  =================  =========  =================
-Figure, run 10                                 SS                 TT         FF
+Figure, run 13                                 SS                 TT         FF
 =============================================  =================  =========  =================
-Worst insertion, every register and SRAM       309.3 ps           no figure  203.9 ps
+Worst insertion, every register and SRAM       309.0 ps           no figure  201.4 ps
 clock pin of both clocks
-Mean insertion, the same pins                  280.5 ps           no figure  180.6 ps
-Mean arrival of ``clk`` at its registers       261.6 ps           200.1 ps   168.7 ps
-Mean arrival of ``cfg_clk`` at its registers   111.4 ps           79.9 ps    63.4 ps
-Largest offset of a ``clk`` port register      21.1 ps            17.8 ps    16.3 ps
+Mean insertion, the same pins                  279.8 ps           no figure  180.0 ps
+Mean arrival of ``clk`` at its registers       260.9 ps           199.4 ps   168.1 ps
+Mean arrival of ``cfg_clk`` at its registers   111.5 ps           79.9 ps    63.4 ps
+Largest offset of a ``clk`` port register      20.1 ps            16.9 ps    15.5 ps
 from that mean (limit 50 ps)
-Liberty clock-tree path of ``clk``             181.1 to 266.5 ps  no model   125.1 to 184.1 ps
-Liberty clock-tree path of ``cfg_clk``         61.1 to 72.6 ps    no model   41.4 to 46.6 ps
+Liberty clock-tree path of ``clk``             180.5 to 266.2 ps  no model   124.0 to 181.8 ps
+Liberty clock-tree path of ``cfg_clk``         61.3 to 72.4 ps    no model   41.6 to 46.4 ps
 =============================================  =================  =========  =================
 
 The insertion rows come from the project's insertion check, which runs at SS
 and FF only, so there is no TT figure. The arrival and offset rows come from
 the sign-off clock check. The Liberty rows are the minimum and maximum
 clock-tree path arcs of the timing models. Their maximum lies below the
-worst measured insertion at both corners, and the difference has not been
-examined.
+worst measured insertion at both corners. The worst pin at SS is the clock
+pin of ``u_frame_store``, an SRAM, and whether the models leave the SRAM
+clock pins out of these arcs has not been examined.
 
 3 Resets
 ========
@@ -252,17 +253,24 @@ The block keeps at least 10 ps of hold slack at FF, in both modes, on every
 path from an input port and on every path to an output port, the two resets
 aside. A parent's flat timing reads the hold of a port path a few picoseconds
 worse than the block alone, and this margin covers the difference. The worst
-port-path hold at FF in run 10 is given in the following table.
+port-path hold at FF in run 13, for each group of ports, is given in the
+following table. The figures are timed by ``scripts/check_port_hold.sh`` with
+sign-off's extraction and its resolved constraints, and they are equal in
+``func`` and ``shift``.
 
-=========  ==================================================  ====================================
-Mode       From an input port, run 10                          To an output port, run 10
-=========  ==================================================  ====================================
-``func``   +3.0 ps, ``scan_in[5]`` to the first flop of        +50.5 ps, to ``cfg_rdata[2]``
-           chain 5
-``shift``  +3.0 ps, the same path                              +50.5 ps, to ``cfg_rdata[2]``
-=========  ==================================================  ====================================
+=========  =================  ==================================================
+Ports      Worst hold, run 13  Path
+=========  =================  ==================================================
+``in_*``   +29.0 ps           from ``in_tvalid``
+``x2_*``   +29.8 ps           from ``x2_tdata[33]``
+``out_*``  +30.3 ps           from ``out_tready``
+``cfg_*``  +30.3 ps           from ``cfg_addr[7]``
+scan       +21.7 ps           from ``scan_in[5]`` to the first flop of chain 5
+=========  =================  ==================================================
 
-Run 10 does not keep the margin on the path from ``scan_in[5]``.
+The flow repairs these paths against minimum external delays 15 ps below the
+budgets of section 4.1, so that the 10 ps outlast the step from placement
+estimates to extracted wires.
 
 5 Scan
 ======
@@ -289,12 +297,12 @@ The SRAMs are not tested through the chains, because their enables are forced
 off in ``shift``. The block is timed in ``func`` and ``shift`` only, so capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 has no timing of its own.
 
-The chains of run 10 are listed in the following table. Each scan flop drives
+The chains of run 13 are listed in the following table. Each scan flop drives
 the chain from its QN output, so a chain of odd length delivers every bit
 inverted at its ``scan_out``.
 
 =====  ===========  ===============  ================  =============  ===============
-Chain  Clock        Input            Output            Flops, run 10  Bit at output
+Chain  Clock        Input            Output            Flops, run 13  Bit at output
 =====  ===========  ===============  ================  =============  ===============
 0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,421          inverted
 1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,421          inverted
@@ -319,10 +327,10 @@ a simulation without cell delays, so glitch power is left out. The result is
 given in the following table.
 
 =================================================  ========
-Figure                                             Run 10
+Figure                                             Run 13
 =================================================  ========
-Total power at TT                                  100.6 mW
-SRAMs, from the locked macro power figures         58.5 mW
+Total power at TT                                  100.5 mW
+SRAMs, in the sign-off power figure                58.5 mW
 Supply current at 0.70 V, from the total           144 mA
 =================================================  ========
 
@@ -337,7 +345,7 @@ cells with the parent's drop included, the parent's grid is left the share in
 the last column of the following table.
 
 =======  ===========================  ======  =========================
-Rail     Block's own drop, run 10     Limit   Left to the parent's grid
+Rail     Block's own drop, run 13     Limit   Left to the parent's grid
 =======  ===========================  ======  =========================
 ``VDD``  1.46 %                       2 %     0.54 % (3.8 mV)
 ``VSS``  1.42 %                       2 %     0.58 % (4.1 mV)
@@ -405,8 +413,22 @@ SPEF          ``lce.spef``       built only    extracted parasitics
 
 The Liberty models leave out the port driver of the block's SDC, so the
 parent's own drivers are timed against them. They hold the latency of the
-block's tree and no source latency. No parent has been timed against the
-views of run 10. The reference model of section 9 is delivered as source
+block's tree and no source latency. ``make check-views`` times each model in
+a parent netlist between the locked driver and load and compares it with the
+flat block at its corner. In run 13, 5 of the 40 pairs of interface, port
+direction, check and corner agree within 5 ps, and the models read
+optimistic in the others, for causes that lie in the model writer:
+
+* output hold, by up to 116 ps at SS and 76 ps at FF, because each output
+  arc holds one clock-to-output table, the latest one, which hold reads too,
+* output setup, by 16 to 19 ps at SS and 6 to 8 ps at FF, because the models
+  are written with an ideal edge at the clock ports,
+* input setup and hold, by up to 34 ps at SS and 22 ps at FF, because the
+  models' setup and hold checks carry no derate.
+
+A parent must therefore take port hold from section 4.2 or from flat timing,
+and not from the models. No parent other than the check's own has been
+timed against the views. The reference model of section 9 is delivered as source
 under ``model/``.
 
 9 Reference model

@@ -705,3 +705,6 @@ Core     214.704 x 153.360           32,927.0
 
 The core's lower-left corner is at (2.16, 2.16) um. The outline follows from
 section 6.1 with A_std = 11,169.5 um2 after the scan flops are swapped in.
+Since the freeze the flow takes the die and core as fixed figures rather than
+deriving them again, and the die area is held to at most 34,536 um2 by the
+limits.

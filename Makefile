@@ -268,12 +268,13 @@ SIGNOFF_CORES := 8
 
 .PHONY: bench mutants early own-checks ci
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL. The goals wait for the full
+# sign-off, since the outline goal needs a layout.
 bench:
-	signoff run signoff/lce.toml --only lock,design,bench,goals -j $(SIGNOFF_CORES) --out build/signoff_bench
+	signoff run signoff/lce.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff_bench
 
 mutants:
-	signoff run signoff/lce.toml --only lock,design,bench,goals,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
+	signoff run signoff/lce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_function
 
 # Constraints and taps of the placed database
 early: $(STAMPS)/place.done

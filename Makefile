@@ -154,6 +154,10 @@ ECO_HOLD_MARGIN  := 8
 # The routed form keeps its results, logs and stamp apart, and sign-off
 # reads it with -D eco=lce_eco_route.
 ECO_ROUTE        := 0
+
+# The routed form clears the wires of the changed nets only (changed), or of
+# every signal net (all), which this block needed (runs/07_closure.rst)
+ECO_REROUTE      := all
 ECO_NAME    := $(if $(filter 1,$(ECO_ROUTE)),lce_eco_route,lce_eco)
 ECO_RESULTS := $(FLOW_DIR)/results/$(ECO_NAME)
 ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl \
@@ -168,7 +172,7 @@ ORFS_ECO = $(ORFS_BACK) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \
 eco: $(STAMPS)/$(ECO_NAME).done
 
 $(STAMPS)/$(ECO_NAME).want: $(STAMPS)/final.done FORCE
-	$(call hash_inputs,$(ECO_INPUTS),$(BACK_CORES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE))
+	$(call hash_inputs,$(ECO_INPUTS),$(BACK_CORES) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE) $(ECO_REROUTE))
 
 $(STAMPS)/$(ECO_NAME).done: $(STAMPS)/$(ECO_NAME).want
 	rm -rf $(ECO_RESULTS) $(WORK)/logs/$(ECO_NAME) $(WORK)/reports/$(ECO_NAME) $(WORK)/objects/$(ECO_NAME)
@@ -178,7 +182,7 @@ $(STAMPS)/$(ECO_NAME).done: $(STAMPS)/$(ECO_NAME).want
 	    LCE_ECO_RESULTS=$(abspath $(ECO_RESULTS))
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
 	    LCE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) LCE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    LCE_ECO_ROUTE=$(ECO_ROUTE)
+	    LCE_ECO_ROUTE=$(ECO_ROUTE) LCE_ECO_REROUTE=$(ECO_REROUTE)
 	cp $(RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS_ECO) do-6_report
 	$(ORFS_ECO) do-gds

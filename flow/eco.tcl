@@ -129,6 +129,9 @@ proc eco_elapsed {} {
 eco_swap_only $block
 eco_report "after the swaps"
 
+# The routing layers of the flow's global route, clock nets on M5 and M6
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
 remove_fillers
 global_route -start_incremental
 
@@ -352,6 +355,26 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] nets rerouted for $changed_insts new, resized or moved cells; $removed cells removed"
+
+# Confined to the changed nets, the detailed route of this block met about
+# 600 M1 and M2 spacing markers in the wires it read back, which its repair
+# passes left, and then stopped in its third pass at the same scan-input pin
+# without access point (DRT-1231) on every attempt. With LCE_ECO_REROUTE at
+# all, every signal wire is cleared as well and routed again from the
+# incremental global route, as the flow's own detailed route does.
+if {$::env(LCE_ECO_REROUTE) eq "all"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "eco: wires of all $cleared routed signal nets cleared"
+} elseif {$::env(LCE_ECO_REROUTE) ne "changed"} {
+    error "eco: LCE_ECO_REROUTE is $::env(LCE_ECO_REROUTE), not changed or all"
+}
 
 # ----------------------------------------------------------------------------
 # Routing

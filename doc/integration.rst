@@ -23,7 +23,7 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 13, the release run, and
+Figures of the implementation are taken from run 14, the release run, and
 each table names the run that gave them. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
@@ -34,11 +34,11 @@ power and the IR drop.
 
 Signals are routed on M1 to M7. Every signal pin is a 0.024 x 0.084 um shape
 at the die edge, on M4 on the west and east edges and on M5 on the north and
-south edges. The LEF abstract of run 13 places the pins as in the following
+south edges. The LEF abstract of run 14 places the pins as in the following
 table, which gives the extent of each group along its edge.
 
 =====  =====  ====  =============================================  ==========================
-Edge   Layer  Pins  Ports                                          Extent, run 13 (um)
+Edge   Layer  Pins  Ports                                          Extent, run 14 (um)
 =====  =====  ====  =============================================  ==========================
 west   M4     132   ``in_*``                                       y = 46.188 to 58.764
 east   M4     67    ``x2_*``                                       y = 78.924 to 85.260
@@ -59,7 +59,7 @@ wire of the parent can cross the block.
 ``VDD`` and ``VSS`` are pins on M9, along the straps of the block's M8 and M9
 mesh. Each is a set of vertical straps from y = 2.151 um to y = 155.529 um.
 The straps come in pairs, with each ``VSS`` strap 2.0 um to the left of its
-``VDD`` strap. The following table gives them as the LEF abstract of run 13
+``VDD`` strap. The following table gives them as the LEF abstract of run 14
 has them.
 
 =======  =====  ======  ==========  ==========  ===========================
@@ -98,10 +98,10 @@ block's registers. Because the block's own insertion delay is limited to
 difference ahead of the ``clk`` pin.
 
 The following table gives the insertion delay and the mean arrival at each
-corner for which run 13 has a figure.
+corner for which run 14 has a figure.
 
 =============================================  =================  =========  =================
-Figure, run 13                                 SS                 TT         FF
+Figure, run 14                                 SS                 TT         FF
 =============================================  =================  =========  =================
 Worst insertion, every register and SRAM       309.0 ps           no figure  201.4 ps
 clock pin of both clocks
@@ -253,20 +253,20 @@ The block keeps at least 10 ps of hold slack at FF, in both modes, on every
 path from an input port and on every path to an output port, the two resets
 aside. A parent's flat timing reads the hold of a port path a few picoseconds
 worse than the block alone, and this margin covers the difference. The worst
-port-path hold at FF in run 13, for each group of ports, is given in the
+port-path hold at FF in run 14, for each group of ports, is given in the
 following table. The figures are timed by ``scripts/check_port_hold.sh`` with
 sign-off's extraction and its resolved constraints, and they are equal in
 ``func`` and ``shift``.
 
-=========  =================  ==================================================
-Ports      Worst hold, run 13  Path
-=========  =================  ==================================================
-``in_*``   +29.0 ps           from ``in_tvalid``
-``x2_*``   +29.8 ps           from ``x2_tdata[33]``
-``out_*``  +30.3 ps           from ``out_tready``
-``cfg_*``  +30.3 ps           from ``cfg_addr[7]``
-scan       +21.7 ps           from ``scan_in[5]`` to the first flop of chain 5
-=========  =================  ==================================================
+=========  ===================  ==================================================
+Ports      Worst hold, run 14   Path
+=========  ===================  ==================================================
+``in_*``   +29.0 ps             from ``in_tvalid``
+``x2_*``   +29.8 ps             from ``x2_tdata[33]``
+``out_*``  +30.3 ps             from ``out_tready``
+``cfg_*``  +30.3 ps             from ``cfg_addr[7]``
+scan       +21.7 ps             from ``scan_in[5]`` to the first flop of chain 5
+=========  ===================  ==================================================
 
 The flow repairs these paths against minimum external delays 15 ps below the
 budgets of section 4.1, so that the 10 ps outlast the step from placement
@@ -297,12 +297,12 @@ The SRAMs are not tested through the chains, because their enables are forced
 off in ``shift``. The block is timed in ``func`` and ``shift`` only, so capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 has no timing of its own.
 
-The chains of run 13 are listed in the following table. Each scan flop drives
+The chains of run 14 are listed in the following table. Each scan flop drives
 the chain from its QN output, so a chain of odd length delivers every bit
 inverted at its ``scan_out``.
 
 =====  ===========  ===============  ================  =============  ===============
-Chain  Clock        Input            Output            Flops, run 13  Bit at output
+Chain  Clock        Input            Output            Flops, run 14  Bit at output
 =====  ===========  ===============  ================  =============  ===============
 0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,421          inverted
 1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,421          inverted
@@ -327,7 +327,7 @@ a simulation without cell delays, so glitch power is left out. The result is
 given in the following table.
 
 =================================================  ========
-Figure                                             Run 13
+Figure                                             Run 14
 =================================================  ========
 Total power at TT                                  100.5 mW
 SRAMs, in the sign-off power figure                58.5 mW
@@ -345,7 +345,7 @@ cells with the parent's drop included, the parent's grid is left the share in
 the last column of the following table.
 
 =======  ===========================  ======  =========================
-Rail     Block's own drop, run 13     Limit   Left to the parent's grid
+Rail     Block's own drop, run 14     Limit   Left to the parent's grid
 =======  ===========================  ======  =========================
 ``VDD``  1.46 %                       2 %     0.54 % (3.8 mV)
 ``VSS``  1.42 %                       2 %     0.58 % (4.1 mV)
@@ -415,7 +415,7 @@ The Liberty models leave out the port driver of the block's SDC, so the
 parent's own drivers are timed against them. They hold the latency of the
 block's tree and no source latency. ``make check-views`` times each model in
 a parent netlist between the locked driver and load and compares it with the
-flat block at its corner. In run 13, 5 of the 40 pairs of interface, port
+flat block at its corner. In run 14, 5 of the 40 pairs of interface, port
 direction, check and corner agree within 5 ps, and the models read
 optimistic in the others, for causes that lie in the model writer:
 

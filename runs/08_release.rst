@@ -1,13 +1,13 @@
 .. ============================================================================
-.. 08_release.rst  Release run of lce 1.0
+.. 08_release.rst  Release runs of lce 1.0
 .. ============================================================================
 
-===========================
-Run 13: Release 1.0
-===========================
+==============================
+Runs 13 and 14: Release 1.0
+==============================
 
-Run 13 is the release run of lce 1.0. It was made on a clean clone of commit
-7b7bc23 with an empty ``build/``, by one command:
+Run 14 is the release run of lce 1.0. It was made on a clean clone of commit
+68b9f0e with an empty ``build/``, by one command:
 
 ::
 
@@ -15,12 +15,23 @@ Run 13 is the release run of lce 1.0. It was made on a clean clone of commit
 
 It built the block from synthesis to the filled database, the swap-only
 timing ECO and the hand-off views, ran the sign-off command with every group
-under ``--release`` (``-j 8``) and then every script of the project. It took
-102 minutes and ended with exit status 0. Every figure of sign-off equals that
-of run 11 (``runs/07_closure.rst``), made from the same flow files, and the
-detailed router gave the same violation count after each of its seven
-passes (23,392, 2,317, 1,525, 18, 2, 2 and 0), so the flow repeats exactly
-at 8 threads.
+under ``--release`` (``-j 8``) and then every script of the project, and
+ended with exit status 0 after 103 minutes.
+
+Run 13 was the same command on a clean clone of 7b7bc23 and also gave
+SIGNOFF PASS under ``--release``, in 102 minutes. At that commit, however,
+``make ci`` failed: its function checks included the goals, and the outline
+goal that the limits now hold needs a layout, so the goals check stopped on
+a missing figure (``die_area_um2``). 68b9f0e leaves the goals to the full
+sign-off and changes nothing else that a build reads. The CI entry point
+then passed on a clean clone of 68b9f0e with an empty home folder, in 17
+minutes.
+
+Every figure of sign-off in runs 13 and 14 equals that of run 11
+(``runs/07_closure.rst``), made from the same flow files, and the detailed
+router gave the same violation count after each of its seven passes
+(23,392, 2,317, 1,525, 18, 2, 2 and 0), so the flow repeats exactly at 8
+threads. The figures below are those of run 14.
 
 1 Sign-off
 ==========
@@ -137,7 +148,8 @@ its four classes of model optimism (``runs/07_closure.rst``, section 8).
 ========
 
 ``runs/routed.png`` is the layout picture and ``runs/congestion.png`` the
-routing-usage map of this run (``make pictures``). The busiest layer is M3,
+routing-usage map of run 13 (``make pictures``), whose database equals this
+run's. The busiest layer is M3,
 at 48.2 % in the 99th percentile of tiles and 53.1 % in the worst tile, at
 the west edge beside the input-stream pins.
 
@@ -145,9 +157,9 @@ the west edge beside the input-stream pins.
 ========================
 
 * The README's commands were tried from clean checkouts as follows:
-  ``make signoff`` in this run and ``make signoff`` without ``--release`` in
-  run 11, ``make ci`` through the CI entry point with an empty home folder,
-  and ``make pictures`` on this run's database. ``make eco ECO_ROUTE=1`` is
+  ``make signoff`` under ``--release`` in runs 13 and 14, ``make signoff``
+  without it in run 11, ``make ci`` through the CI entry point with an empty
+  home folder at 68b9f0e, and ``make pictures`` on the database of run 13. ``make eco ECO_ROUTE=1`` is
   recorded in ``runs/07_closure.rst``, section 5.
 * No parent was built, so the views were timed only in the views check's own
   parent netlist.

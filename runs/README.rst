@@ -10,9 +10,10 @@ Each run of the flow that decided something is listed in the following
 table with the record that explains it. Slack is setup at the slow corner in
 ``func`` and hold at the fast corner. Up to run 4 the clocks are ideal and
 the parasitics are placement estimates; runs 5 to 8 use the built tree with
-placement estimates, and runs 9 and 10 give sign-off's figures from its own
+placement estimates, and runs 9 to 13 give sign-off's figures from its own
 extraction of the routed database. Run 10 is the first full pass, built by
-``make signoff`` from a clean checkout. Area is the
+``make signoff`` from a clean checkout, and run 14 the release run under
+``--release``. Area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -36,10 +37,18 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
 10      first full pass (06)             533d2d8,    ECO,          +45.3     0         +3.0         0         0    12,141.1
                                          ECO of      sign-off
                                          dacf1e5
+11      closure at the frozen outline    94a7315,    ECO,          +45.4     0         +4.4         0         0    12,161.2
+        (07)                             7b7bc23     sign-off
+12      routed ECO on run 11 (07)        436bd91     ECO,          +45.4     0         +7.9         n/a       0    not read
+                                                     sign-off
+13      release candidate (08)           7b7bc23     ECO,          +45.4     0         +4.4         0         0    12,161.2
+                                                     sign-off
+14      release 1.0 (08)                 68b9f0e     ECO,          +45.4     0         +4.4         0         0    12,161.2
+                                                     sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
-``placed.png`` (run 3) and ``routed.png`` (run 10), with the macros in dark
+``placed.png`` (run 3) and ``routed.png`` (run 13), with the macros in dark
 blue, flip-flops coloured by unit and other cells in grey, and
-``congestion.png`` is the routing-usage map of run 10.
+``congestion.png`` is the routing-usage map of run 13.

@@ -9,42 +9,64 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 10): macros in dark blue, flops coloured by unit](runs/routed.png)
+![Routed lce (run 13, equal to the release run 14): macros in dark blue, flops coloured by unit](runs/routed.png)
 
-The block is **signed off**: run 10, the first full pass, built by
-`make signoff` from a clean checkout, gives SIGNOFF PASS with every check of
-the `signoff` command passing and an empty pending list, and all of the
-project's own scripts pass (`runs/06_first_full_pass.rst`). The timing ECO of
-that run changes threshold-voltage flavours only, since the routed form of
-the ECO did not complete on this block (see Open work).
+The block is **signed off and released as 1.0**: run 14, `make signoff`
+from a clean checkout of 68b9f0e with the sign-off command under
+`--release`, gives SIGNOFF PASS with every check of the `signoff` command
+passing, the committed views equal to the rebuilt ones and the figures within
+2 % of `runs/signoff.csv`, and all of the project's own scripts pass
+(`runs/08_release.rst`). The outline is the frozen one, and every port path
+keeps at least 10 ps of hold at FF (`runs/07_closure.rst`).
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
 Specification, section 8, which also gives the frozen outline).
 
+## Release 1.0
+
+Release 1.0 is commit 68b9f0e. Later commits change only the routed form of
+the ECO (`ECO_ROUTE=1`, which the release does not use), the run records and
+the documents. Closed in this release:
+
+- the outline is a fixed figure of the flow and is checked on the placed
+  design against the locked goal,
+- the clock-tree step names the SRAM clock nets itself, and the flow stops on
+  a net named after an instance,
+- port-path hold is at least 21.7 ps at FF in both modes, from the flow's
+  own repair,
+- hand-off views are committed under `views/` and compared at every full
+  sign-off, with a views check and integration notes for the parent.
+
+What stays open is listed under Open work and known weaknesses below, each
+with its figure.
+
 ## Targets and results
 
 The targets are those of the specification (`signoff/lce.limits.toml` and
-`doc/specification.rst`). Every result comes from run 10, the first full pass
-(`runs/06_first_full_pass.rst`): `make signoff` from a clean checkout of
-533d2d8, with the swap-only timing ECO of dacf1e5.
+`doc/specification.rst`). Every result comes from run 14, the release run
+(`runs/08_release.rst`); runs 11 and 13 (`runs/07_closure.rst`), built from
+the same flow files, gave the same figures.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +45.3 ps setup at SS in `func` (+756 ps in `shift`), TNS 0 |
-| Hold, 8 ps uncertainty | 0 ps at every corner | +3.0 ps at FF, +15.4 ps at TT, +31.2 ps at SS, in both modes |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +45.4 ps setup at SS in `func` (+759.8 ps in `shift`), TNS 0 |
+| Hold, 8 ps uncertainty | 0 ps at every corner | +4.4 ps at FF, +17.8 ps at TT, +35.9 ps at SS, in both modes |
+| Port-path hold at FF, resets aside | 10 ps (integration notes) | +21.7 ps (`scan_in[5]`), every other group +29.0 ps or more |
 | Configuration clock, 120 ps uncertainty | 250 MHz | met |
 | Crossings and resets bounded | 1.0 ns max delay | crossings 7 of 7; constrained, sdc and exceptions pass |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 (bench `test=workload`) |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 |
-| Outline | frozen at 533d2d8 | die 219.024 x 157.680 um, core 214.704 x 153.360 um, 48.0% at the floorplan |
-| SLVT share | at most 35% of cells | 6.07% |
-| Insertion delay | at most 350 ps | 309.3 ps worst and 280.5 ps mean at SS, 203.9 ps at FF (extracted) |
-| Port skew at the stream ports | 50 ps (5% of the period) | 21.1 ps at SS |
-| Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS (SRAM power is the locked figure) |
-| Transpose-network routed length | median at most 1.25 x Steiner | 1.006 |
+| Outline (`die_area_um2`) | at most 34,536 um2 | 34,535.7 um2: die 219.024 x 157.680 um, core 214.704 x 153.360 um |
+| SLVT share | at most 35% of cells | 6.05% |
+| Insertion delay | at most 350 ps | 309.0 ps worst and 279.8 ps mean at SS, 201.4 ps at FF (extracted) |
+| Port skew at the stream ports | 50 ps (5% of the period) | 20.1 ps at SS |
+| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 50.3 ps |
+| Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS |
+| Power at TT, workload run | no limit | 100.5 mW (SRAMs 58.5 mW) |
+| Transpose-network routed length | median at most 1.25 x Steiner | 1.007 |
 | Scan | 9 chains, shift through each | all 9 pass on the final netlist |
-| Size | about 52,000 placed cells | 88,453 in the final database with 4,862 taps (`runs/01_sizing.rst`) |
+| Size | about 52,000 placed cells | 83,867 placed cells without taps (`runs/01_sizing.rst`) |
 
 ## Layout of the repository
 
@@ -56,8 +78,9 @@ The targets are those of the specification (`signoff/lce.limits.toml` and
 | `tests/` | generated cases, unit benches, the four-state reset check and the tests of the project's own checks |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS settings; floorplan, pin, grid, scan, clock-tree hook, ECO and view scripts |
-| `scripts/` | own checks: floorplan, scan chains, scan shift, SLVT share, insertion delay, network length; hold buffers per macro, routing-usage map, layout picture |
+| `scripts/` | own checks: floorplan, scan chains, scan shift, SLVT share, insertion delay, network length, port-path hold, hand-off views; hold buffers, routing-usage map, layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | hand-off LEF, SS and FF Liberty and SDC of both modes, generated by `make views` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout picture and routing-usage map |
 
@@ -67,25 +90,35 @@ The test command is
 
     make ci
 
-It runs the sign-off function checks (lock, design, bench, goals, coverage,
-mutants), synthesis, floorplan and placement with the scan chains, the
+It runs the sign-off function checks (lock, design, bench, coverage,
+mutants; the goals wait for the full sign-off, since the outline goal needs
+a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
-the SLVT and scan-chain checks and the four-state reset check. It took 17
-minutes from an empty `build/` at 41dd244.
+the flow's net-name stop and its test, the SLVT and scan-chain checks and
+the four-state reset check. It took 17 minutes from an empty `build/` and
+an empty home folder at 68b9f0e.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and
-`make eco` repairs the last timing, slew and port-buffer misses on it
+`make eco` repairs the last setup misses on it by threshold-voltage swaps
 (`flow/eco_start.tcl`, `flow/eco.tcl`) and writes the final database, netlist,
-SPEF and GDS to `build/flow/results/lce_eco/`. `make signoff` builds all of
-that from a clean checkout and runs the sign-off command with every group in
-both modes, then the project's own scripts: SLVT share, scan chains, scan
-shift simulation, insertion delay, transpose-network length, the floorplan
-check, the four-state reset check, hold buffers per macro and the routing-usage
-map. `make views` writes the hand-off views to `build/views/` (GDS, LEF
-abstract, SS and FF Liberty each from a session with only its corner loaded,
-netlist, SPEF, and the SDC of each mode), and `make pictures` the layout
-picture and the routing-usage map. Each stage reruns only when the content of
+SPEF and GDS to `build/flow/results/lce_eco/`. `make eco ECO_ROUTE=1` is the
+routed form, which also adds and resizes cells and routes every signal net
+again (`ECO_REROUTE=changed` routes only the changed nets), into
+`build/flow/results/lce_eco_route/`; sign-off reads it with
+`-D eco=lce_eco_route`. `make views` writes the hand-off views to
+`build/views/` (GDS, LEF abstract, SS and FF Liberty each from a session with
+only its corner loaded, netlist, SPEF, and the SDC of each mode), and
+`make commit-views` copies the committed ones to `views/`. `make signoff`
+builds all of that from a clean checkout and runs the sign-off command with
+every group in both modes, which also compares `views/` with the rebuilt
+views, then the project's own scripts: SLVT share, scan chains, scan shift
+simulation, insertion delay, transpose-network length, the floorplan check,
+the views check, the four-state reset check, hold buffers and the port-path
+hold check. The release run is `make signoff SIGNOFF_FLAGS=--release`, and
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` again after a change that
+moves the main figures. `make pictures` writes the layout picture and the
+routing-usage map. Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
@@ -96,14 +129,12 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 
 ## Open work and known weaknesses
 
-- The clock-tree step names each SRAM clock net after its buffer. Yosys then
-  refuses the routed netlist and SPEF drops those nets' parasitics, so the ECO
-  start renames them (`flow/eco_start.tcl`). The clock-tree step takes the
-  new names at its next change.
-- The ECO's detailed route visits the whole die in every pass and took about
-  35 minutes an attempt. It stopped at a pin without access point
-  (DRT-1231) on a net that the repair had not touched, and now clears that
-  net and routes again.
+- The routed ECO (`make eco ECO_ROUTE=1`) completes only by routing every
+  signal wire again (46 minutes in run 12, 0 router violations). Confined to
+  the changed nets, the router read back about 600 M1 and M2 spacing markers
+  and stopped at the same pin without access point (DRT-1231) each time
+  (`runs/07_closure.rst`, section 5). A metal-only ECO needs another router
+  setting or a newer router.
 - Icarus 13 cannot select inside packed arrays of two or more dimensions by a
   loop variable, which `lce_cmul`, `lce_kernel_w8` and `lce_output_convert`
   do since 533d2d8. The four-state reset check compiles those three files with
@@ -116,6 +147,20 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   pass 0 and the skid buffer's full condition already holds `in_tready` low,
   but no proof of this is in the repository, and no test was found that
   catches either mutant.
+- The Liberty models read optimistic against the flat block: output hold by
+  up to 116 ps at SS, input setup by up to 34 ps, output setup by up to
+  19 ps (`runs/07_closure.rst`, section 8). The causes lie in the model
+  writer, which keeps one table per output arc and no derate on checks. A
+  parent takes port hold from the integration notes, section 4.2.
+- The port-path hold check reads two files that the sign-off command writes
+  (its FF extraction and the constraints it resolved at FF), so that its
+  reference registers are sign-off's. A change of the command's output
+  layout would stop the check, which then fails.
+- The LEF abstract obstructs M1 to M9 over the whole outline, the M9 supply
+  pins included, and no parent grid has been connected to those pins.
+- Hold buffers are 6,416, 70 % of them on scan links, whose flops lie
+  1.35 um apart at the median (`runs/07_closure.rst`, section 6). Stitching inside
+  clock leaves would save most of them; it is left for later work.
 - The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because

@@ -11,26 +11,36 @@ import ast
 import hashlib
 import os
 import re
+import shutil
 import signal
 import subprocess
 import sys
+import time
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_LIBS  = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 
-VIEW_FILES = ("lce.lef", "lce_ss.lib", "lce_ff.lib", "lce.v", "lce.spef", "lce.gds",
-              "lce_func.sdc", "lce_shift.sdc")
-
 CORNERS    = {"slow": "ss", "fast": "ff"}
 KIT_CORNER = {"slow": "SS", "fast": "FF"}
+MODES      = ("func", "shift")
+SIDES      = ("early", "late")
+
+MODELS     = tuple(f"lce_{mode}_{suffix}_{side}.lib" for mode in MODES
+                   for suffix in CORNERS.values() for side in SIDES)
+VIEW_FILES = ("lce.lef", "lce.v", "lce.spef", "lce.gds", "lce_func.sdc", "lce_shift.sdc") + MODELS
 
 OUTLINE_TOL = 0.0005
-SLACK_TOL   = 5.0
+
+# Model slack against the flat block's, in ps: never more than 2 ps
+# optimistic, and at most 10 ps pessimistic
+OPTIMISTIC_BOUND  = 2.0
+PESSIMISTIC_BOUND = 10.0
 
 FLAT_TIMEOUT   = 900
 PARENT_TIMEOUT = 300
 THREADS        = 4
+SESSIONS       = 2
 
 # Clocks and resets belong to no interface
 INTERFACES = [
@@ -39,22 +49,6 @@ INTERFACES = [
     ("out",  r"out_"),
     ("cfg",  r"cfg_(?!clk$|rst_n$)"),
     ("scan", r"(scan_in|scan_out|scan_en|test_mode)(\[|$)"),
-]
-
-# Model differences beyond SLACK_TOL that are allowed, each in one direction
-# only (optimistic: the model's slack is the higher) and up to a bound per
-# corner. The bounds are 1.5 times the largest difference measured on the
-# run-10 views, rounded up.
-ALLOWANCES = [
-    # name           ports     check    direction      slow  fast  cause
-    ("output hold",  "output", "hold",  "optimistic",  175,  114,
-     "the model has one table per output arc, the latest clock-to-output delay, and hold reads it too"),
-    ("output setup", "output", "setup", "optimistic",   28,   12,
-     "the model is written with an ideal edge at the clock ports, without the slew at the root buffer"),
-    ("input setup",  "input",  "setup", "optimistic",   45,   31,
-     "the model's setup constraints are written without the derates, and the parent derates no check arc"),
-    ("input hold",   "input",  "hold",  "optimistic",   32,   19,
-     "the model's hold constraints are written without the derates, and the parent derates no check arc"),
 ]
 
 PARENT_DRIVER = "BUFx2_ASAP7_75t_R"
@@ -306,7 +300,7 @@ class LefReader:
                 self.unparsed(token, number, "the library")
 
     def read_macro(self, name):
-        macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
+        macro = {"size": None, "origin": (0.0, 0.0), "pins": {}, "obstructions": {}}
         while True:
             token, number = self.next()
             if token in self.IGNORED_MACRO:
@@ -325,9 +319,7 @@ class LefReader:
                 pin, _ = self.next()
                 macro["pins"][pin] = self.read_pin(pin)
             elif token == "OBS":
-                while self.peek()[0] != "END":
-                    self.statement()
-                self.next()
+                self.read_obstructions(macro["obstructions"])
             elif token == "END":
                 if self.next()[0] != name:
                     self.unparsed("END", number, f"macro {name}")
@@ -365,18 +357,35 @@ class LefReader:
             elif token == "CLASS":
                 continue
             elif token == "RECT" and layer is not None:
-                if words and words[0] == "MASK":
-                    words = words[2:]
-                try:
-                    box = [float(v) for v in words]
-                except ValueError:
-                    box = []
-                if len(box) != 4:
-                    self.unparsed(token, number, f"pin {name}")
-                pin["shapes"].append((layer, (min(box[0], box[2]), min(box[1], box[3]),
-                                              max(box[0], box[2]), max(box[1], box[3]))))
+                pin["shapes"].append((layer, self.rect(words, token, number, f"pin {name}")))
             else:
                 self.unparsed(token, number, f"pin {name}")
+
+    def read_obstructions(self, obstructions):
+        layer = None
+        while True:
+            token, number = self.next()
+            if token == "END":
+                return
+            words = self.statement()
+            if token == "LAYER" and len(words) == 1:
+                layer = words[0]
+                obstructions.setdefault(layer, [])
+            elif token == "RECT" and layer is not None:
+                obstructions[layer].append(self.rect(words, token, number, "the obstructions"))
+            else:
+                self.unparsed(token, number, "the obstructions")
+
+    def rect(self, words, token, number, where):
+        if words and words[0] == "MASK":
+            words = words[2:]
+        try:
+            box = [float(v) for v in words]
+        except ValueError:
+            box = []
+        if len(box) != 4:
+            self.unparsed(token, number, where)
+        return (min(box[0], box[2]), min(box[1], box[3]), max(box[0], box[2]), max(box[1], box[3]))
 
 
 def edge_of(outline, box):
@@ -488,6 +497,72 @@ def check_lef(report, lef_path, die, def_pins, frozen, plan):
                      f"LEF pin {supply} has {len(pin['shapes'])} shapes on {', '.join(layers) or 'nothing'}"
                      f" (plan {plan['SUPPLY_LAYER']})")
 
+    # Obstructions
+    obstructions = macro["obstructions"]
+    covered = sorted(name for name, pin in lef_pins.items()
+                     if any(overlaps(box, blocked) for layer, box in pin["shapes"]
+                            for blocked in obstructions.get(layer, [])))
+    report.check(not covered, "LEF pins clear of obstructions on their own layers" + listed(covered))
+
+    supply_layer = plan["SUPPLY_LAYER"]
+    columns = [supply_column(outline, box) for pin in lef_pins.values() if pin["use"] in SUPPLIES
+               for layer, box in pin["shapes"] if layer == supply_layer]
+    layers = sorted(set(ROUTING_LAYERS) | {layer for pin in def_pins.values() for layer, _ in pin["shapes"]},
+                    key=lambda name: (layer_level(name) is None, layer_level(name) or 0, name))
+    open_layers = []
+    for layer in layers:
+        near = [box for pin in lef_pins.values() for shape_layer, box in pin["shapes"] if shape_layer == layer]
+        if layer == supply_layer:
+            near += columns
+        spot = uncovered(outline, obstructions.get(layer, []) + [grown(box, OPEN_REACH) for box in near])
+        if spot:
+            open_layers.append(f"{layer}@{spot[0]:.3f},{spot[1]:.3f}")
+    report.check(not open_layers, f"LEF obstructs {', '.join(layers)} farther than {OPEN_REACH} um"
+                 f" from the pins and {supply_layer} supply columns" + listed(open_layers))
+
+
+# Only what lies within OPEN_REACH of a pin shape on the same layer, or on
+# the supply layer of a supply column, may be left open. A supply column is
+# a supply pin shape stretched across the outline along its length, and
+# distance is the larger of the x and y distances. The reach is kept above
+# the 1.0 um that the technology asks between a wide M9 strap and a wide
+# obstruction, the largest clearance of a cut-out.
+OPEN_REACH     = 1.5
+ROUTING_LAYERS = tuple(f"M{level}" for level in range(1, 10))
+
+
+def overlaps(a, b):
+    return (min(a[2], b[2]) - max(a[0], b[0]) > OUTLINE_TOL
+            and min(a[3], b[3]) - max(a[1], b[1]) > OUTLINE_TOL)
+
+
+def grown(box, reach):
+    return (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+
+
+def supply_column(outline, box):
+    if box[3] - box[1] >= box[2] - box[0]:
+        return (box[0], outline[1], box[2], outline[3])
+    return (outline[0], box[1], outline[2], box[3])
+
+
+# A point of the outline that no box covers, or None
+def uncovered(outline, boxes):
+    boxes = [box for box in boxes if overlaps(box, outline)]
+    edges = sorted({outline[0], outline[2]}
+                   | {min(max(x, outline[0]), outline[2]) for box in boxes for x in (box[0], box[2])})
+    for left, right in zip(edges, edges[1:]):
+        if right - left <= OUTLINE_TOL:
+            continue
+        spans = sorted((box[1], box[3]) for box in boxes
+                       if box[0] <= left + OUTLINE_TOL and box[2] >= right - OUTLINE_TOL)
+        bottom = outline[1]
+        for low, high in spans + [(outline[3], outline[3])]:
+            if low - bottom > OUTLINE_TOL:
+                return ((left + right) / 2, (bottom + min(low, outline[3])) / 2)
+            bottom = max(bottom, high)
+    return None
+
 
 # ----------------------------------------------------------------------------
 # Copied views
@@ -522,9 +597,9 @@ def liberty_header(path):
     return text, (library.group(1) if library else None), nominal
 
 
-def check_model(report, path, corner, def_pins):
+def check_model(report, path, mode, corner, side, def_pins):
     name = os.path.basename(path)
-    expected = f"lce_{CORNERS[corner]}"
+    expected = f"lce_{mode}_{CORNERS[corner]}_{side}"
     text, library, nominal = liberty_header(path)
     report.check(library == expected, f"{name} holds library {library} (expected {expected})")
 
@@ -534,20 +609,17 @@ def check_model(report, path, corner, def_pins):
                  f"{name} at {nominal['nom_voltage']} V, {nominal['nom_temperature']} C"
                  f" (kit {KIT_CORNER[corner]} at {kit_nominal['nom_voltage']} V, {kit_nominal['nom_temperature']} C)")
 
-    # The model lists the supplies as plain input pins
+    # Supplies are pg_pin groups, which the pattern below does not match
     cell = re.search(r"^\s*cell\s*\(\s*\"?lce\"?\s*\)\s*\{", text, re.M)
     pins = {}
     if cell:
         for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]+?)\"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;",
                                  text[cell.end():]):
             pins[match.group(1)] = match.group(2).upper()
-    ports = {port: pin["direction"] for port, pin in def_pins.items()}
-    for port, pin in def_pins.items():
-        if pin["use"] in SUPPLIES and port in pins:
-            pins[port] = pin["direction"]
+    ports = {port: pin["direction"] for port, pin in def_pins.items() if pin["use"] not in SUPPLIES}
     differ = sorted(port for port in set(ports) | set(pins) if ports.get(port) != pins.get(port))
     report.check(cell is not None and pins and not differ,
-                 f"{name} cell lce has {len(pins)} pins, as the DEF has ports" + listed(differ))
+                 f"{name} cell lce has {len(pins)} pins, as the DEF has signal ports" + listed(differ))
 
 
 def interface_of(name):
@@ -698,11 +770,13 @@ def write_parent_sdc(path, flat_sdc, references, def_pins):
     if sorted(derates) != ["max", "min"]:
         raise Unparsed(f"{flat_sdc}: no early and late derate for all cells")
 
-    # The block's derates go on cell and net delays, which covers the
-    # model's delay arcs but not its setup and hold constraints
+    # The block's derates go on the parent's cells and nets. The models
+    # already hold the block's derated delays, so the block instance is
+    # left at 1.
     for side, early_late in (("min", "early"), ("max", "late")):
         for kind in ("cell_delay", "net_delay"):
             lines.append(f"set_timing_derate -{early_late} {derates[side]} -{kind}")
+        lines.append(f"set_timing_derate -{early_late} 1.0 -cell_delay [get_cells u_lce]")
 
     # Each budget moves by the flat latency of its reference register, input
     # budgets later and output budgets earlier. OpenSTA leaves a driving
@@ -738,31 +812,58 @@ def write_parent_sdc(path, flat_sdc, references, def_pins):
 # Timing sessions
 # ----------------------------------------------------------------------------
 
-def run_session(report, tool, step, corner, work, timeout, extra):
-    log = os.path.join(work, f"{step}_{corner}.log")
-    env = dict(os.environ, LCE_STEP=step, LCE_CORNER=corner, LCE_ROOT=ROOT,
+def session_command(step, mode, corner, work, extra):
+    log = os.path.join(work, f"{step}_{mode}_{corner}.log")
+    env = dict(os.environ, LCE_STEP=step, LCE_MODE=mode, LCE_CORNER=corner, LCE_ROOT=ROOT,
                LCE_GROUPS=os.path.join(work, "groups.tcl"),
                PLATFORM_DIR=os.path.join(FLOW_HOME, "platforms/asap7"), **extra)
+    tool = "openroad" if step == "flat" else "sta"
     command = [tool, "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
                os.path.join(ROOT, "scripts/check_views.tcl")]
-    with open(log, "w") as stream:
-        process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=env,
-                                   start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            report.check(False, f"{step} {corner} timed out after {timeout} s, see {log}")
-            return None
+    return command, env, log
 
+
+# Sessions run side by side, SESSIONS at a time. Each entry of jobs is
+# (key, step, mode, corner, timeout, extra); the result maps key to the
+# parsed session or None.
+def run_sessions(report, jobs, work):
+    results, running, waiting = {}, [], list(jobs)
+    while waiting or running:
+        while waiting and len(running) < SESSIONS:
+            key, step, mode, corner, timeout, extra = waiting.pop(0)
+            command, env, log = session_command(step, mode, corner, work, extra)
+            stream = open(log, "w")
+            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, env=env,
+                                       start_new_session=True)
+            running.append((key, step, mode, corner, timeout, log, stream, process, time.monotonic()))
+        time.sleep(1)
+        for entry in list(running):
+            key, step, mode, corner, timeout, log, stream, process, started = entry
+            status = process.poll()
+            if status is None and time.monotonic() - started < timeout:
+                continue
+            running.remove(entry)
+            if status is None:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                stream.close()
+                report.check(False, f"{step} {mode} {corner} timed out after {timeout} s, see {log}")
+                results[key] = None
+                continue
+            stream.close()
+            results[key] = read_session(report, step, mode, corner, status, log)
+    return results
+
+
+def read_session(report, step, mode, corner, status, log):
+    label = f"{step} {mode} {corner}"
     with open(log) as stream:
         lines = stream.read().splitlines()
     ours = [line[len("check_views: "):] for line in lines if line.startswith("check_views: ")]
     problems = [line for line in ours if line.startswith("FAIL")]
     problems += [line for line in lines if re.match(r"(\[ERROR|Error|error:)", line)]
-    if status != 0 or f"done {step} {corner}" not in ours or problems:
-        report.check(False, f"{step} {corner} ended with exit {status}, "
+    if status != 0 or f"done {step} {mode} {corner}" not in ours or problems:
+        report.check(False, f"{label} ended with exit {status}, "
                      + (problems[0] if problems else "without its end line") + f", see {log}")
         return None
 
@@ -778,110 +879,148 @@ def run_session(report, tool, step, corner, work, timeout, extra):
             value = None if words[4] == "none" else float(words[4])
             result["slack"][tuple(words[1:4])] = value
         elif words[0] != "done":
-            report.check(False, f"{step} {corner}: line not parsed: {line}")
+            report.check(False, f"{label}: line not parsed: {line}")
             return None
     return result
 
 
-def check_timing(report, args, corners, def_pins):
+# Flat results of an earlier run of this check serve again only when their
+# inputs are the same files
+def flat_inputs(args, mode):
+    files = [args.db, args.spef, os.path.join(ROOT, f"constraints/lce_{mode}.sdc"),
+             os.path.join(ROOT, "scripts/check_views.tcl")]
+    return " ".join(digest(path) for path in files)
+
+
+def reuse_flat(report, args, mode, corner, work):
+    names = [f"flat_{mode}_{corner}.{kind}" for kind in ("log", "sdc", "inputs")]
+    source = [os.path.join(args.reuse_flat, name) for name in names]
+    if not all(os.path.isfile(path) for path in source):
+        report.check(False, f"flat {mode} {corner}: no results in {args.reuse_flat} to reuse")
+        return False
+    with open(source[2]) as stream:
+        if stream.read().strip() != flat_inputs(args, mode):
+            report.check(False, f"flat {mode} {corner}: results in {args.reuse_flat} come from other inputs")
+            return False
+    for path, name in zip(source, names):
+        shutil.copyfile(path, os.path.join(work, name))
+    print(f"Flat timing in {mode} mode at {corner} reused from {args.reuse_flat}", flush=True)
+    return True
+
+
+def check_timing(report, args, def_pins):
     work = args.work
     write_groups(os.path.join(work, "groups.tcl"), def_pins)
     left_out = sorted(name for name, pin in def_pins.items()
                       if interface_of(name) is None and pin["use"] not in SUPPLIES)
     print(f"Ports in no interface: {' '.join(left_out)}", flush=True)
 
-    results = {}
-    for corner in corners:
-        model = os.path.join(args.views, f"lce_{CORNERS[corner]}.lib")
-        check_model(report, model, corner, def_pins)
+    cases = [(mode, corner) for mode in args.modes for corner in args.corners]
+    for mode, corner in cases:
+        for side in SIDES:
+            check_model(report, os.path.join(args.views, f"lce_{mode}_{CORNERS[corner]}_{side}.lib"),
+                        mode, corner, side, def_pins)
 
-        flat_sdc = os.path.join(work, f"flat_{corner}.sdc")
-        flat = run_session(report, "openroad", "flat", corner, work, FLAT_TIMEOUT,
-                           {"LCE_DB": os.path.abspath(args.db), "LCE_SPEF": os.path.abspath(args.spef),
-                            "LCE_SDC_OUT": flat_sdc})
+    jobs = []
+    for mode, corner in cases:
+        if args.reuse_flat and reuse_flat(report, args, mode, corner, work):
+            jobs.append(((mode, corner), "flat", mode, corner, None, None))
+            continue
+        jobs.append(((mode, corner), "flat", mode, corner, FLAT_TIMEOUT,
+                     {"LCE_DB": os.path.abspath(args.db), "LCE_SPEF": os.path.abspath(args.spef),
+                      "LCE_SDC_OUT": os.path.join(work, f"flat_{mode}_{corner}.sdc")}))
+    reused = {job[0]: read_session(report, "flat", job[2], job[3], 0,
+                                   os.path.join(work, f"flat_{job[2]}_{job[3]}.log"))
+              for job in jobs if job[4] is None}
+    flats = run_sessions(report, [job for job in jobs if job[4] is not None], work)
+    flats.update(reused)
+    for mode, corner in cases:
+        if flats.get((mode, corner)) is not None and (mode, corner) not in reused:
+            with open(os.path.join(work, f"flat_{mode}_{corner}.inputs"), "w") as stream:
+                stream.write(flat_inputs(args, mode) + "\n")
+
+    jobs = []
+    for mode, corner in cases:
+        flat = flats.get((mode, corner))
         if flat is None:
             continue
         for (clock, pin), latency in sorted(flat["references"].items()):
-            print(f"Reference of {clock} at {corner}: {pin}" + "".join(
+            print(f"Reference of {clock} in {mode} mode at {corner}: {pin}" + "".join(
                 f", {side} {latency[side]:.1f} ps" for side in ("min", "max") if side in latency), flush=True)
-
-        parent_v = os.path.join(work, f"parent_{corner}.v")
-        parent_sdc = os.path.join(work, f"parent_{corner}.sdc")
+        parent_v = os.path.join(work, "parent.v")
+        parent_sdc = os.path.join(work, f"parent_{mode}_{corner}.sdc")
         try:
             write_parent(parent_v, def_pins)
-            write_parent_sdc(parent_sdc, flat_sdc, flat["references"], def_pins)
+            write_parent_sdc(parent_sdc, os.path.join(work, f"flat_{mode}_{corner}.sdc"),
+                             flat["references"], def_pins)
         except Unparsed as error:
-            report.check(False, f"parent constraints at {corner}: {error}")
+            report.check(False, f"parent constraints in {mode} mode at {corner}: {error}")
             continue
-        parent = run_session(report, "sta", "parent", corner, work, PARENT_TIMEOUT,
-                             {"LCE_MODEL": os.path.abspath(model), "LCE_PARENT_V": parent_v,
-                              "LCE_PARENT_SDC": parent_sdc})
-        if parent is None:
+        models = {f"LCE_MODEL_{side.upper()}":
+                  os.path.abspath(os.path.join(args.views, f"lce_{mode}_{CORNERS[corner]}_{side}.lib"))
+                  for side in SIDES}
+        jobs.append(((mode, corner), "parent", mode, corner, PARENT_TIMEOUT,
+                     dict(models, LCE_PARENT_V=parent_v, LCE_PARENT_SDC=parent_sdc)))
+    parents = run_sessions(report, jobs, work)
+
+    results = {}
+    for mode, corner in cases:
+        parent = parents.get((mode, corner))
+        if parent is None or flats.get((mode, corner)) is None:
             continue
-        print(f"Port buffer into no load at {corner}: "
+        print(f"Port buffer into no load in {mode} mode at {corner}: "
               + ", ".join(f"{edge} {delay:.1f} ps" for edge, delay in sorted(parent["unloaded"].items())),
               flush=True)
-        results[corner] = (flat["slack"], parent["slack"])
+        results[(mode, corner)] = (flats[(mode, corner)]["slack"], parent["slack"])
     return results
 
 
-def verdict(direction, check, corner, flat, model):
+def verdict(flat, model):
+    if flat is None and model is None:
+        return "unconstrained in both"
     if flat is None or model is None:
-        return "FAIL", None
+        return "FAIL"
     difference = model - flat
-    if abs(difference) <= SLACK_TOL:
-        return f"within {SLACK_TOL:.0f} ps", None
-    for name, ports, kind, sense, slow, fast, _ in ALLOWANCES:
-        if (ports, kind) != (direction, check):
-            continue
-        bound = slow if corner == "slow" else fast
-        signed = difference if sense == "optimistic" else -difference
-        if 0 < signed <= bound:
-            return f"explained by {name}", None
-        return "FAIL", f"at most {SLACK_TOL:.0f} ps either way, or {bound} ps {sense} as {name}"
-    return "FAIL", f"at most {SLACK_TOL:.0f} ps either way"
+    if -PESSIMISTIC_BOUND <= difference <= OPTIMISTIC_BOUND:
+        return "within bound"
+    return "FAIL"
 
 
-def compare(report, corners, results):
+def compare(report, cases, results):
     order = [(interface, direction, check) for interface, _ in INTERFACES
              for direction in ("input", "output") for check in ("setup", "hold")]
     rows = []
-    for corner in corners:
-        if corner not in results:
+    for mode, corner in cases:
+        if (mode, corner) not in results:
             continue
-        flat, parent = results[corner]
+        flat, parent = results[(mode, corner)]
         extra = sorted((set(flat) | set(parent)) - set(order))
         for key in order + extra:
-            if key in flat or key in parent:
-                rows.append((corner,) + key + (flat.get(key), parent.get(key)))
+            rows.append((mode, corner) + key + (flat.get(key), parent.get(key)))
 
     print()
-    print("Worst slack of port paths (ps), flat block and model in a parent")
-    print(f"{'Interface':<11}{'Ports':<8}{'Corner':<8}{'Check':<7}{'Flat':>9}{'Model':>9}{'Diff':>8}  Verdict")
+    print("Worst slack of port paths (ps), flat block and models in a parent")
+    print(f"{'Mode':<7}{'Corner':<8}{'Interface':<11}{'Ports':<8}{'Check':<7}{'Flat':>9}{'Model':>9}{'Diff':>8}  Verdict")
     failures = []
-    for corner, interface, direction, check, flat, model in rows:
+    for mode, corner, interface, direction, check, flat, model in rows:
         figures = [f"{value:>9.1f}" if value is not None else f"{'none':>9}" for value in (flat, model)]
         diff = f"{model - flat:>8.1f}" if None not in (flat, model) else f"{'':>8}"
-        outcome, limit = verdict(direction, check, corner, flat, model)
-        print(f"{interface:<11}{direction:<8}{corner:<8}{check:<7}{figures[0]}{figures[1]}{diff}  {outcome}")
+        outcome = verdict(flat, model)
+        print(f"{mode:<7}{corner:<8}{interface:<11}{direction:<8}{check:<7}{figures[0]}{figures[1]}{diff}  {outcome}")
         if outcome == "FAIL":
-            failures.append((corner, interface, direction, check, flat, model, limit))
-    print()
-    print(f"Differences allowed beyond {SLACK_TOL:.0f} ps, model minus flat (ps)")
-    print(f"{'Class':<15}{'Slow':>6}{'Fast':>6}  Cause")
-    for name, ports, kind, sense, slow, fast, cause in ALLOWANCES:
-        sign = "+" if sense == "optimistic" else "-"
-        print(f"{name:<15}{sign + str(slow):>6}{sign + str(fast):>6}  {cause}")
+            failures.append((mode, corner, interface, direction, check, flat, model))
+    print(f"Bound: the model's slack at most {OPTIMISTIC_BOUND:.0f} ps above the flat block's"
+          f" and at most {PESSIMISTIC_BOUND:.0f} ps below it")
     print()
 
-    for corner, interface, direction, check, flat, model, limit in failures:
-        label = f"{interface} {direction}s at {corner}, {check}:"
+    for mode, corner, interface, direction, check, flat, model in failures:
+        label = f"{interface} {direction}s in {mode} mode at {corner}, {check}:"
         if flat is None or model is None:
-            report.check(False, f"{label} no constrained path (flat {flat}, model {model})")
+            report.check(False, f"{label} constrained on one side only (flat {flat}, model {model})")
         else:
-            report.check(False, f"{label} flat {flat:.1f} ps, model {model:.1f} ps, "
-                         f"model {model - flat:+.1f} ps ({limit})")
-    expected = len(corners) * len(order)
+            report.check(False, f"{label} flat {flat:.1f} ps, model {model:.1f} ps, model {model - flat:+.1f} ps"
+                         f" (bound +{OPTIMISTIC_BOUND:.0f}/-{PESSIMISTIC_BOUND:.0f} ps)")
+    expected = len(cases) * len(order)
     report.check(len(rows) == expected, f"{len(rows)} slack pairs compared (expected {expected})")
 
 
@@ -901,6 +1040,8 @@ def main():
     parser.add_argument("--plan", default=os.path.join(ROOT, "scripts/check_floorplan.py"))
     parser.add_argument("--parts", choices=("all", "lef", "liberty"), default="all")
     parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
+    parser.add_argument("--reuse-flat", help="work folder of an earlier run whose flat timing serves again")
     args = parser.parse_args()
 
     for path in [args.db, args.def_file, args.spef, args.netlist] + \
@@ -923,9 +1064,11 @@ def main():
         check_lef(report, os.path.join(args.views, "lce.lef"), die, def_pins, frozen, plan)
         check_copies(report, args.views, args.netlist, args.spef)
     if "liberty" in parts:
-        compare(report, args.corners, check_timing(report, args, args.corners, def_pins))
+        cases = [(mode, corner) for mode in args.modes for corner in args.corners]
+        compare(report, cases, check_timing(report, args, def_pins))
 
-    checked = " and ".join(parts) + (f" at {' and '.join(args.corners)}" if "liberty" in parts else "")
+    checked = " and ".join(parts) + (f" in {' and '.join(args.modes)} at {' and '.join(args.corners)}"
+                                     if "liberty" in parts else "")
     if report.failures:
         fail(f"{report.failures} failed, {checked} checked")
     print(f"check_views: PASS {checked} checked")

@@ -6,7 +6,7 @@
 # corner, which it passes in LCE_* variables.
 
 proc fail {text} {
-    puts "check_views: FAIL $::env(LCE_STEP) $::env(LCE_CORNER) $text"
+    puts "check_views: FAIL $::env(LCE_STEP) $::env(LCE_MODE) $::env(LCE_CORNER) $text"
     exit 1
 }
 
@@ -17,13 +17,14 @@ proc need_file {path} {
     return $path
 }
 
-foreach name {LCE_STEP LCE_CORNER LCE_GROUPS PLATFORM_DIR LCE_ROOT} {
+foreach name {LCE_STEP LCE_MODE LCE_CORNER LCE_GROUPS PLATFORM_DIR LCE_ROOT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "check_views: FAIL $name is not set"
         exit 1
     }
 }
 set step   $::env(LCE_STEP)
+set mode   $::env(LCE_MODE)
 set corner $::env(LCE_CORNER)
 
 # ----------------------------------------------------------------------------
@@ -68,11 +69,25 @@ if {$step eq "flat"} {
 if {$step eq "flat"} {
     read_db [need_file $::env(LCE_DB)]
     set ::clock_tree_built 1
-    read_sdc [need_file $::env(LCE_ROOT)/constraints/lce_func.sdc]
+    read_sdc [need_file $::env(LCE_ROOT)/constraints/lce_$mode.sdc]
     read_spef [need_file $::env(LCE_SPEF)]
     write_sdc -no_timestamp $::env(LCE_SDC_OUT)
+
+    # OpenSTA passes no clock edge through a clock gate whose test enable
+    # is held at 1. Held at 0, each gate keeps its clock arc, so the chains
+    # behind the gates are timed in shift as the models time them.
+    if {$mode eq "shift"} {
+        set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+        if {[llength $gates] == 0} {
+            fail "no clock gate found"
+        }
+        set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
+    }
 } elseif {$step eq "parent"} {
-    read_liberty [need_file $::env(LCE_MODEL)]
+    # Early delays and hold checks from the one model, late delays and
+    # setup checks from the other
+    read_liberty -min [need_file $::env(LCE_MODEL_EARLY)]
+    read_liberty -max [need_file $::env(LCE_MODEL_LATE)]
     read_verilog [need_file $::env(LCE_PARENT_V)]
     link_design lce_parent
 
@@ -154,4 +169,4 @@ foreach {interface direction names} $port_groups {
     }
 }
 
-puts "check_views: done $step $corner"
+puts "check_views: done $step $mode $corner"

@@ -256,7 +256,28 @@ def percentile(values, fraction):
 # Picture
 # ----------------------------------------------------------------------------
 
-def draw(path, width, die, tile, worst):
+# Legend sizes in pixels
+TEXT_COLOUR = '#202020'
+MARGIN      = 20
+LINE        = 24
+BAR_WIDTH   = 56
+BAR_HEIGHT  = 16
+CHARACTER   = 15     # advance of the large bitmap font
+
+
+def legend_text(tile_um):
+    caption = f'Busiest of {ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]} in each {tile_um:g} um tile'
+    ticks = ['0'] + [f'{100 * bound:g}' for bound, _, _ in BINS[:-1]]
+    return caption, 'track usage in %', ticks
+
+
+def legend_width(tile_um):
+    caption, unit, _ = legend_text(tile_um)
+    bar = len(BINS) * BAR_WIDTH + BAR_HEIGHT
+    return 2 * MARGIN + max(len(caption) * CHARACTER, bar + (len(unit) + 1) * CHARACTER)
+
+
+def draw(path, width, die, tile, tile_um, worst):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -275,10 +296,45 @@ def draw(path, width, die, tile, worst):
                          round(min(die[1] + (row + 1) * tile, die[3])))
             top.shapes(layers[group]).insert(box)
 
+    # Legend band below the die, laid out in pixels
+    caption, unit, ticks = legend_text(tile_um)
+    bar = len(BINS) * BAR_WIDTH + BAR_HEIGHT
+    pixel = (die[2] - die[0]) / (width - 2 * MARGIN)
+    lettering = layout.layer(len(BINS) + 1, 0)
+
+    def point(x, y):
+        return db.Point(round(die[0] + x * pixel), round(die[1] - y * pixel))
+
+    def write(text, x, y, centre=False):
+        label = db.Text(text, db.Trans(point(x, y)))
+        label.valign = db.VAlign.VAlignCenter
+        if centre:
+            label.halign = db.HAlign.HAlignCenter
+        top.shapes(lettering).insert(label)
+
+    write(caption, 0, MARGIN + LINE / 2)
+    middle = MARGIN + LINE * 1.5
+    upper = middle - BAR_HEIGHT / 2
+    lower = middle + BAR_HEIGHT / 2
+    for index in range(len(BINS)):
+        left = index * BAR_WIDTH
+        right = left + BAR_WIDTH
+        corners = [(left, upper), (right, upper), (right, lower), (left, lower)]
+        # The open top bin ends in a point
+        if index == len(BINS) - 1:
+            corners[1:3] = [(right, upper), (right + BAR_HEIGHT, middle), (right, lower)]
+        top.shapes(layers[index]).insert(db.Polygon([point(x, y) for x, y in corners]))
+    write(unit, bar + CHARACTER, middle)
+    for index, tick in enumerate(ticks):
+        write(tick, index * BAR_WIDTH, MARGIN + LINE * 2.5, centre=True)
+    legend = MARGIN + LINE * 3 + MARGIN // 2
+
     view = lay.LayoutView()
     view.set_config('background-color', '#ffffff')
     view.set_config('grid-visible', 'false')
-    view.set_config('text-visible', 'false')
+    view.set_config('text-visible', 'true')
+    view.set_config('text-font', '0')
+    view.set_config('text-color', TEXT_COLOUR)
     view.show_layout(layout, False)
     view.clear_layers()
     view.max_hier()
@@ -297,9 +353,21 @@ def draw(path, width, die, tile, worst):
     props.dither_pattern = 1
     props.width = 2
     view.insert_layer(view.end_layers(), props)
-    view.zoom_fit()
-    height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(path, width, height)
+
+    # The frame colour of a text layer paints a dot at each text origin, so
+    # it is set to the background. The lettering takes text-color.
+    props = lay.LayerPropertiesNode()
+    props.source = f'{len(BINS) + 1}/0'
+    props.name = 'legend'
+    props.frame_color = 0xffffff
+    view.insert_layer(view.end_layers(), props)
+
+    # Resolution 0.5 selects the large bitmap font, and the line width
+    # factor 1 keeps the frame at two pixels.
+    height = round((die[3] - die[1]) / pixel) + MARGIN + legend
+    target = db.DBox(die[0] - MARGIN * pixel, die[1] - legend * pixel,
+                     die[2] + MARGIN * pixel, die[3] + MARGIN * pixel)
+    view.save_image_with_options(path, width, height, 1, 1, 0.5, target, False)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f'no picture written to {path}')
     return height
@@ -321,6 +389,8 @@ def main():
         fail(f'{args.def_file} does not exist')
     if args.tile <= 0:
         fail(f'tile edge {args.tile} um is not positive')
+    if args.out and args.width < legend_width(args.tile):
+        fail(f'picture width {args.width} px is narrower than its legend ({legend_width(args.tile)} px)')
     with open(args.def_file) as handle:
         text = handle.read()
     nets = re.search(r'^NETS \d+ ;', text, re.M)
@@ -384,8 +454,10 @@ def main():
           f'in the tile at ({corner[0]:g}, {corner[1]:g}) um')
 
     if args.out:
-        height = draw(args.out, args.width, die, tile, worst)
+        height = draw(args.out, args.width, die, tile, args.tile, worst)
+        caption, unit, ticks = legend_text(args.tile)
         print(f'congestion_picture      {args.out} {args.width}x{height}')
+        print(f'congestion_legend       {caption}, {unit} {" ".join(ticks)}')
 
 
 if __name__ == '__main__':

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -14,21 +15,32 @@ import klayout.lay as lay
 # ----------------------------------------------------------------------------
 
 UNITS = [
-    ('other',      None,                          '#d0d0d0'),
-    ('lane 0',     r'^lanes\[0\]\.',              '#f4a582'),
-    ('lane 1',     r'^lanes\[1\]\.',              '#92c5de'),
-    ('lanes 2-3',  r'^lanes\[[23]\]\.',           '#b2abd2'),
-    ('network',    r'^u_network\.',               '#d6604d'),
-    ('generator',  r'^u_generator\.',             '#a6dba0'),
-    ('spectrum',   r'^u_spectrum_path\.',         '#5aae61'),
-    ('frame unit', r'^u_(frame_unit|store_port)\.', '#fddbc7'),
-    ('output',     r'^u_output_unit\.',           '#4393c3'),
-    ('sequencer',  r'^u_sequencer\.',             '#e08214'),
-    ('registers',  r'^u_(regfile|regport_front)\.', '#8073ac'),
-    ('macros',     None,                          '#202060'),
+    ('other cells',   None,                                '#d0d0d0'),
+    ('lane 0',        r'^lanes\[0\]\.',                    '#f4a582'),
+    ('lane 1',        r'^lanes\[1\]\.',                    '#92c5de'),
+    ('lanes 2 and 3', r'^lanes\[[23]\]\.',                 '#b2abd2'),
+    ('network',       r'^u_network\.',                     '#d6604d'),
+    ('generator',     r'^u_generator\.',                   '#a6dba0'),
+    ('spectrum path', r'^u_spectrum_path\.',               '#5aae61'),
+    ('frame unit',    r'^u_(frame_unit|store_port)\.',     '#fddbc7'),
+    ('output unit',   r'^u_output_unit\.',                 '#4393c3'),
+    ('sequencer',     r'^u_sequencer\.',                   '#e08214'),
+    ('registers',     r'^u_(regfile|regport_front)\.',     '#8073ac'),
+    ('SRAM macros',   None,                                '#202060'),
 ]
 
 MACROS = ('fakeram_256x64', 'fakeregfile_128x64', 'fakeram_256x128')
+
+# ----------------------------------------------------------------------------
+# Legend, sizes in pixels
+# ----------------------------------------------------------------------------
+
+CAPTION     = 'Flip-flops and clock gates by unit'
+TEXT_COLOUR = '#202020'
+MARGIN      = 20
+LINE        = 24
+SWATCH      = 16
+CHARACTER   = 15     # advance of the large bitmap font
 
 
 def read_def(path):
@@ -80,6 +92,7 @@ def main():
     patterns = [(re.compile(pattern) if pattern else None) for _, pattern, _ in UNITS]
     frame = layout.layer(len(UNITS), 0)
     top.shapes(frame).insert(db.Box(*die))
+    drawn = [0] * len(UNITS)
 
     for name, master, x, y, orient in placed:
         if master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
@@ -96,12 +109,43 @@ def main():
                     group = index
                     break
         top.shapes(layers[group]).insert(box)
+        drawn[group] += 1
+
+    # Legend band below the die, laid out in pixels, for the groups drawn
+    order = [group for group in list(range(1, len(UNITS))) + [0] if drawn[group]]
+    columns = 3
+    rows = math.ceil(len(order) / columns)
+    label_width = SWATCH + 6 + max(len(label) for label, _, _ in UNITS) * CHARACTER + 8
+    needed = 2 * MARGIN + max(len(CAPTION) * CHARACTER, columns * label_width)
+    if args.width < needed:
+        sys.exit(f'picture width {args.width} px is narrower than its legend ({needed} px)')
+    pixel = (die[2] - die[0]) / (args.width - 2 * MARGIN)
+    column_width = (args.width - 2 * MARGIN) // columns
+    lettering = layout.layer(len(UNITS) + 1, 0)
+
+    def point(x, y):
+        return db.Point(round(die[0] + x * pixel), round(die[1] - y * pixel))
+
+    def write(text, x, y):
+        label = db.Text(text, db.Trans(point(x, y)))
+        label.valign = db.VAlign.VAlignCenter
+        top.shapes(lettering).insert(label)
+
+    write(CAPTION, 0, MARGIN + LINE / 2)
+    for slot, group in enumerate(order):
+        x = (slot % columns) * column_width
+        y = MARGIN + LINE * (slot // columns + 1.5)
+        top.shapes(layers[group]).insert(db.Box(point(x, y + SWATCH / 2), point(x + SWATCH, y - SWATCH / 2)))
+        write(UNITS[group][0], x + SWATCH + 6, y)
+    legend = MARGIN + LINE * (rows + 1) + MARGIN // 2
 
     # Draw
     view = lay.LayoutView()
     view.set_config('background-color', '#ffffff')
     view.set_config('grid-visible', 'false')
-    view.set_config('text-visible', 'false')
+    view.set_config('text-visible', 'true')
+    view.set_config('text-font', '0')
+    view.set_config('text-color', TEXT_COLOUR)
     view.show_layout(layout, False)
     view.clear_layers()
     view.max_hier()
@@ -119,9 +163,21 @@ def main():
     props.frame_color = 0x000000
     props.dither_pattern = 1
     view.insert_layer(view.end_layers(), props)
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.out, args.width, height)
+
+    # The frame colour of a text layer paints a dot at each text origin, so
+    # it is set to the background. The lettering takes text-color.
+    props = lay.LayerPropertiesNode()
+    props.source = f'{len(UNITS) + 1}/0'
+    props.name = 'legend'
+    props.frame_color = 0xffffff
+    view.insert_layer(view.end_layers(), props)
+
+    # Resolution 0.5 selects the large bitmap font, and the line width
+    # factor 1 keeps the cell outlines at one pixel.
+    height = round((die[3] - die[1]) / pixel) + MARGIN + legend
+    target = db.DBox(layout.dbu * (die[0] - MARGIN * pixel), layout.dbu * (die[1] - legend * pixel),
+                     layout.dbu * (die[2] + MARGIN * pixel), layout.dbu * (die[3] + MARGIN * pixel))
+    view.save_image_with_options(args.out, args.width, height, 1, 1, 0.5, target, False)
     print(f'picture {args.out} {args.width}x{height}')
 
 

@@ -64,7 +64,22 @@ expect_fail() {
 }
 
 pair_failures() {
-    grep -E '^FAIL  [a-z0-9]+ (inputs|outputs) at (slow|fast), (setup|hold): flat' "$1" | cut -d: -f1 | sort
+    grep -E '^FAIL  [a-z0-9]+ (inputs|outputs) in (func|shift) mode at (slow|fast), (setup|hold): flat' "$1" \
+        | cut -d: -f1 | sort
+}
+
+# Difference, model minus flat, of one pair of the given run
+given_difference() {
+    awk -v mode="$1" -v corner="$2" -v interface="$3" -v ports="$4" -v check="$5" \
+        '$1 == mode && $2 == corner && $3 == interface && $4 == ports && $5 == check && NF >= 9 { print $8 }' \
+        "$scratch/given.log"
+}
+
+# Liberty check on one mode and corner, with the given run's flat timing
+run_liberty() {
+    local name=$1 folder=$2 mode=$3 corner=$4
+    run_check "$name" "$folder" --parts liberty --modes "$mode" --corners "$corner" \
+        --reuse-flat "$scratch/given.work"
 }
 
 # ----------------------------------------------------------------------------
@@ -74,10 +89,9 @@ pair_failures() {
 run_check given "$views"
 status=$?
 log=$scratch/given.log
-explained=$(grep -cE '  explained by [a-z ]+$' "$log")
-if [ $status = 0 ] && grep -q '^check_views: PASS lef and liberty at slow and fast' "$log" \
-    && grep -q '^ok    40 slack pairs compared' "$log" && grep -q '^ok    LEF pin edges as planned' "$log"; then
-    verdict "given views: pass, 40 slack pairs within 5 ps or explained ($explained explained)" ok
+if [ $status = 0 ] && grep -q '^check_views: PASS lef and liberty in func and shift at slow and fast' "$log" \
+    && grep -q '^ok    80 slack pairs compared' "$log" && grep -q '^ok    LEF pin edges as planned' "$log"; then
+    verdict "given views: pass, 80 slack pairs within the bound" ok
 else
     verdict "given views: exit $status, $(pair_failures "$log" | wc -l) slack pairs refused" bad "$log"
 fi
@@ -103,48 +117,156 @@ awk '/^  PIN VDD$/ { inside = 1 } inside && /LAYER M9/ { sub("M9", "M8") } { pri
     "$views/lce.lef" | broken_views supply_layer lce.lef
 expect_fail "LEF with VDD on M8" 'LEF pin VDD has [0-9]+ shapes on M8 \(plan M9\)' "$scratch/supply_layer" --parts lef
 
+garbled=$(grep -nm1 'RECT  [0-9.]* ' "$views/lce.lef" | cut -d: -f1)
 sed '0,/RECT  [0-9.]* /s//RECT  7z.5 /' "$views/lce.lef" | broken_views garbled_lef lce.lef
-expect_fail "LEF with a garbled coordinate" "LEF: .* line 17: 'RECT' in pin cfg_ack not parsed" \
+expect_fail "LEF with a garbled coordinate" "LEF: .* line $garbled: 'RECT' in pin cfg_ack not parsed" \
     "$scratch/garbled_lef" --parts lef
 
-mkdir "$scratch/no_ff"
-ln -s "$views"/* "$scratch/no_ff/"
-rm "$scratch/no_ff/lce_ff.lib"
-expect_fail "views without lce_ff.lib" 'lce_ff.lib does not exist' "$scratch/no_ff" --parts lef
+awk '/^  OBS$/ { obs = 1 } obs && $1 == "RECT" && !done++ { $2 = "0z" } { print }' "$views/lce.lef" \
+    | broken_views garbled_obs lce.lef
+expect_fail "LEF with a garbled obstruction" "LEF: .* line [0-9]+: 'RECT' in the obstructions not parsed" \
+    "$scratch/garbled_obs" --parts lef
+
+mkdir "$scratch/no_shift"
+ln -s "$views"/* "$scratch/no_shift/"
+rm "$scratch/no_shift/lce_shift.sdc"
+expect_fail "views without lce_shift.sdc" 'lce_shift.sdc does not exist' "$scratch/no_shift" --parts lef
+
+# An obstruction of exactly cfg_ack's shape on its own layer
+awk '/^  PIN cfg_ack$/ { inside = 1 }
+     inside && $1 == "LAYER" { layer = $2 }
+     inside && $1 == "RECT" && box == "" { box = $0 }
+     /^  END cfg_ack$/ { inside = 0 }
+     { print }
+     /^  OBS$/ { obs = 1 }
+     obs && $1 == "LAYER" && $2 == layer { print box }' "$views/lce.lef" | broken_views covered_pin lce.lef
+expect_fail "LEF with cfg_ack under an obstruction" 'LEF pins clear of obstructions on their own layers: 1, cfg_ack$' \
+    "$scratch/covered_pin" --parts lef
+
+# An M9 obstruction of exactly one VDD strap
+awk '/^  PIN VDD$/ { inside = 1 }
+     inside && $1 == "RECT" && box == "" { box = $0 }
+     /^  END VDD$/ { inside = 0 }
+     { print }
+     /^  OBS$/ { obs = 1 }
+     obs && $1 == "LAYER" && $2 == "M9" { print box }' "$views/lce.lef" | broken_views covered_supply lce.lef
+expect_fail "LEF with a VDD strap under an M9 obstruction" 'LEF pins clear of obstructions on their own layers: 1, VDD$' \
+    "$scratch/covered_supply" --parts lef
+
+# Every layer obstructed over the whole outline, as write_abstract_lef
+# -bloat_occupied_layers writes it
+awk '/^  SIZE / { size = $2 " " $4 }
+     /^  OBS$/ { obs = 1 }
+     obs && $1 == "LAYER" { layer = $2 }
+     obs && $1 == "RECT" { if (!done[layer]++) print "     RECT  0 0 " size " ;"; next }
+     { print }' "$views/lce.lef" | broken_views bloated lce.lef
+expect_fail "LEF obstructed over the whole outline" \
+    'LEF pins clear of obstructions on their own layers: 375, VDD VSS cfg_ack' "$scratch/bloated" --parts lef
+
+# M7 obstructed on both sides of a 2 um slot across the block
+awk '/^  SIZE / { width = $2; height = $4 }
+     /^  OBS$/ { obs = 1 }
+     obs && $1 == "LAYER" { layer = $2 }
+     obs && layer == "M7" && $1 == "RECT" {
+         if (!done++) print "     RECT  0 0 100 " height " ;\n     RECT  102 0 " width " " height " ;"
+         next
+     }
+     { print }' "$views/lce.lef" | broken_views slotted lce.lef
+expect_fail "LEF with a slot in the M7 obstruction" 'LEF obstructs M1, .* supply columns: 1, M7@101\.000,' \
+    "$scratch/slotted" --parts lef
 
 # ----------------------------------------------------------------------------
 # Fast model read as the slow one
 # ----------------------------------------------------------------------------
 
-broken_views ff_as_ss lce_ss.lib < "$views/lce_ff.lib"
-expect_fail "lce_ff.lib as lce_ss.lib" 'lce_ss.lib holds library lce_ff \(expected lce_ss\)' \
-    "$scratch/ff_as_ss" --parts liberty --corners slow
+broken_views ff_as_ss lce_func_ss_late.lib < "$views/lce_func_ff_late.lib"
+expect_fail "lce_func_ff_late.lib as lce_func_ss_late.lib" \
+    'lce_func_ss_late.lib holds library lce_func_ff_late \(expected lce_func_ss_late\)' \
+    "$scratch/ff_as_ss" --parts liberty --modes func --corners slow --reuse-flat "$scratch/given.work"
 
 # A model cut short stops the parent session
-head -n 2000 "$views/lce_ss.lib" | broken_views cut_model lce_ss.lib
-expect_fail "lce_ss.lib cut short" '^FAIL  parent slow ended with exit' "$scratch/cut_model" --parts liberty --corners slow
+head -n 2000 "$views/lce_func_ss_late.lib" | broken_views cut_model lce_func_ss_late.lib
+expect_fail "lce_func_ss_late.lib cut short" '^FAIL  parent func slow ended with exit' \
+    "$scratch/cut_model" --parts liberty --modes func --corners slow --reuse-flat "$scratch/given.work"
 
-# With the slow model's name and nominal values, only the timing can tell.
-# The fast model's input pairs can fall inside the input allowances, so every
-# output pair must be refused: setup beyond its bound and hold in the
-# direction that no allowance covers.
-sed -e 's/^library (lce_ff)/library (lce_ss)/' \
-    -e 's/nom_temperature *: 0\.0;/nom_temperature : 100.0;/' \
-    -e 's/nom_voltage *: 0\.77;/nom_voltage : 0.63;/' "$views/lce_ff.lib" | broken_views ff_renamed lce_ss.lib
-run_check ff_renamed "$scratch/ff_renamed" --parts liberty --corners slow
+# With the slow models' names and nominal values, only the timing can tell
+mkdir "$scratch/ff_renamed"
+ln -s "$views"/* "$scratch/ff_renamed/"
+for side in early late; do
+    rm "$scratch/ff_renamed/lce_func_ss_$side.lib"
+    sed -e "s/^library (lce_func_ff_$side)/library (lce_func_ss_$side)/" \
+        -e 's/nom_temperature : [0-9.]*;/nom_temperature : 100;/' \
+        -e 's/nom_voltage : 0\.77;/nom_voltage : 0.63;/' \
+        -e 's/voltage_map (VDD, 0\.77);/voltage_map (VDD, 0.63);/' \
+        "$views/lce_func_ff_$side.lib" > "$scratch/ff_renamed/lce_func_ss_$side.lib"
+done
+run_liberty ff_renamed "$scratch/ff_renamed" func slow
 status=$?
 log=$scratch/ff_renamed.log
 refused=$(pair_failures "$log" | wc -l)
-outputs=$(pair_failures "$log" | grep -c ' outputs at slow, ')
-pessimistic=$(grep -cE '^FAIL  [a-z0-9]+ outputs at slow, hold: .* model -[0-9.]+ ps' "$log")
-headers=$(grep -c '^FAIL  lce_ss.lib' "$log")
-if [ $status = 1 ] && [ "$outputs" = 10 ] && [ "$pessimistic" -gt 0 ] && [ "$headers" = 0 ]; then
-    verdict "lce_ff.lib renamed to lce_ss: refused on $refused of 20 slack pairs, all 10 output pairs among them" ok
+headers=$(grep -c '^FAIL  lce_func_ss' "$log")
+if [ $status = 1 ] && [ "$refused" -ge 10 ] && [ "$headers" = 0 ]; then
+    verdict "fast models renamed to lce_func_ss: refused on $refused of 20 slack pairs" ok
 else
-    verdict "lce_ff.lib renamed to lce_ss: exit $status, $outputs of 10 output pairs refused, $headers header failures" \
+    verdict "fast models renamed to lce_func_ss: exit $status, $refused slack pairs refused, $headers header failures" \
         bad "$log"
 fi
-grep -E '^FAIL  [a-z0-9]+ (inputs|outputs) at slow' "$log" | head -4 | cut -c1-130 | sed 's/^/      /'
+grep -E '^FAIL  [a-z0-9]+ (inputs|outputs) in func mode at slow' "$log" | head -4 | cut -c1-130 | sed 's/^/      /'
+
+# ----------------------------------------------------------------------------
+# Models just outside the bound
+# ----------------------------------------------------------------------------
+
+# Adds a delta to every value of the tables of one kind of arc of one pin
+shift_arc() {
+    local source=$1 pin=$2 kind=$3 delta=$4
+    python3 - "$source" "$pin" "$kind" "$delta" <<'SHIFT'
+import re, sys
+path, pin, kind, delta = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
+text = open(path).read()
+start = text.index(f'pin("{pin}") {{')
+end = text.index("\n    }\n", start)
+block = text[start:end]
+changed = 0
+def shift_timing(match):
+    global changed
+    if f"timing_type : {kind};" not in match.group(0):
+        return match.group(0)
+    changed += 1
+    def shift_values(values):
+        return re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group(0)) + delta:.4f}", values.group(0))
+    return re.sub(r"values \([^;]*\);", shift_values, match.group(0))
+block = re.sub(r"timing\(\) \{.*?\n      \}", shift_timing, block, flags=re.S)
+if changed != 1:
+    sys.exit(f"shift_arc: {changed} {kind} arcs on {pin}")
+sys.stdout.write(text[:start] + block + text[end:])
+SHIFT
+}
+
+# in_tready is the one output of the input stream. Its early delays are
+# raised until the model reads hold 5 ps better than the flat block.
+difference=$(given_difference func fast in output hold)
+delta=$(python3 -c "print(5.0 - float('${difference:-nan}'))")
+shift_arc "$views/lce_func_ff_early.lib" in_tready rising_edge "$delta" \
+    | broken_views hold_optimistic lce_func_ff_early.lib
+expect_fail "in_tready hold arc 5 ps optimistic (delays +$delta ps)" \
+    '^FAIL  in outputs in func mode at fast, hold: flat .* model \+5\.0 ps' \
+    "$scratch/hold_optimistic" --parts liberty --modes func --corners fast --reuse-flat "$scratch/given.work"
+
+# out_tready is the one input of the output stream. Its setup constraint is
+# raised until the model reads setup 15 ps worse than the flat block.
+difference=$(given_difference func slow out input setup)
+delta=$(python3 -c "print(15.0 + float('${difference:-nan}'))")
+mkdir "$scratch/setup_pessimistic"
+ln -s "$views"/* "$scratch/setup_pessimistic/"
+for side in early late; do
+    rm "$scratch/setup_pessimistic/lce_func_ss_$side.lib"
+    shift_arc "$views/lce_func_ss_$side.lib" out_tready setup_rising "$delta" \
+        > "$scratch/setup_pessimistic/lce_func_ss_$side.lib"
+done
+expect_fail "out_tready setup arc 15 ps pessimistic (constraint +$delta ps)" \
+    '^FAIL  out inputs in func mode at slow, setup: flat .* model -15\.0 ps' \
+    "$scratch/setup_pessimistic" --parts liberty --modes func --corners slow --reuse-flat "$scratch/given.work"
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -101,6 +101,31 @@ else
     verdict "small DEF: exit $status or wrong M2 usage" bad
 fi
 
+# PNG width and height from the IHDR chunk
+png_size() {
+    od -An -tu1 -j16 -N8 "$1" 2>/dev/null \
+        | awk '{ print $1 * 16777216 + $2 * 65536 + $3 * 256 + $4 "x" $5 * 16777216 + $6 * 65536 + $7 * 256 + $8 }'
+}
+
+# ----------------------------------------------------------------------------
+# Legend
+# ----------------------------------------------------------------------------
+
+# The 10 um die is drawn 760 px square inside the 800 px picture, so
+# anything taller than 800 px carries the legend band below it.
+run_map "$small" --tile 2.5 --out "$scratch/legend.png"
+status=$?
+size=$(png_size "$scratch/legend.png")
+if [ $status = 0 ] \
+    && grep -q '^congestion_legend .*M2 to M7 in each 2\.5 um tile, track usage in % 0 20 40 60 80$' "$scratch/out.log" \
+    && [ "${size%x*}" = 800 ] && [ "${size#*x}" -gt 800 ]; then
+    verdict "legend: $size px, $(grep '^congestion_legend' "$scratch/out.log" | tr -s ' ' | cut -d' ' -f2-)" ok
+else
+    verdict "legend: exit $status, picture ${size:-unreadable} px or wrong legend line" bad
+fi
+
+expect_fail "picture narrower than its legend" 'narrower than its legend' "$small" --width 300 --out "$scratch/narrow.png"
+
 # ----------------------------------------------------------------------------
 # Broken DEFs
 # ----------------------------------------------------------------------------

@@ -13,6 +13,10 @@ set mode   $::env(LCE_VIEW_MODE)
 set corner [lindex $::env(CORNERS) 0]
 set suffix [dict get {slow ss fast ff} $corner]
 set tables $::env(LCE_VIEW_WORK)/tables_${mode}_$suffix.txt
+
+# The sessions of the other modes and corners run beside this one, so every
+# file of the work folder carries the mode and corner
+set ::mode_corner ${mode}_$suffix
 file mkdir $::env(LCE_VIEW_WORK)
 
 # ----------------------------------------------------------------------------
@@ -36,7 +40,7 @@ foreach {pattern expected} {
         error "timing_model: $count lines match '$pattern' in $sdc, $expected expected"
     }
 }
-set model_sdc $::env(LCE_VIEW_WORK)/model_$mode.sdc
+set model_sdc $::env(LCE_VIEW_WORK)/model_${mode}_$suffix.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $text
 close $file
@@ -153,7 +157,7 @@ dict for {name clock} $port_clocks {
 
 # The load that a parent driver sees at an input, wire included
 proc net_capacitance {name} {
-    set path $::env(LCE_VIEW_WORK)/net.rpt
+    set path $::env(LCE_VIEW_WORK)/net_$::mode_corner.rpt
     report_net -digits 4 $name > $path
     set file [open $path]
     set report [read $file]

@@ -23,8 +23,10 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 14, the release run, and
-each table names the run that gave them. The SRAM macros have
+Figures of the implementation are taken from run 14, the release run of
+1.0, those of the views from run 16, the release run of 1.0.1, and each
+table names the run that gave them. The final database of run 16 is
+byte-equal to that of run 14. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
 power and the IR drop.
@@ -50,8 +52,15 @@ south  M5     21    ``rst_n``, ``scan_en``, ``test_mode``,         x = 18.924 to
                     ``scan_in[8:0]``, ``scan_out[8:0]``
 =====  =====  ====  =============================================  ==========================
 
-The abstract obstructs every layer from M1 to M9 over the whole outline, so no
-wire of the parent can cross the block.
+The abstract obstructs every layer that the block uses, M1 to M9, over the
+whole outline except for an opening at each pin and over each M9 supply
+strap, so no wire of the parent can cross the block. The opening of a signal
+pin is 0.168 um wide and 0.168 um deep from the die edge on the pin's own
+layer, which is the pin, or a minimum-width wire centred on it, with the
+layer's wide-shape spacing of 0.072 um on each side and at the inner end. A
+parent wire reaches the pin along its track from outside the edge. Where
+pins sit on every other track, the openings of neighbours merge into a strip
+along the edge.
 
 1.2 Supply pins
 ---------------
@@ -69,8 +78,11 @@ Net      Layer  Straps  Width (um)  Pitch (um)  First strap, left edge (um)
 ``VSS``  M9     20      1.52        10.8        x = 6.80
 =======  =====  ======  ==========  ==========  ===========================
 
-The chip grid connects to these pins. No connection of a parent grid to them
-has been tried.
+The abstract leaves each strap free of M9 obstruction over the full height of
+the block, in a column 1.0 um wider than the strap on each side (the M9
+wide-shape spacing), so that the column of a ``VSS`` and ``VDD`` pair is one
+7.04 um opening. A parent grid connects by laying its own M9 straps on these
+pins at the same pitch and offset, as section 8.4 shows.
 
 2 Clocks
 ========
@@ -110,17 +122,19 @@ Mean arrival of ``clk`` at its registers       260.9 ps           199.4 ps   168
 Mean arrival of ``cfg_clk`` at its registers   111.5 ps           79.9 ps    63.4 ps
 Largest offset of a ``clk`` port register      20.1 ps            16.9 ps    15.5 ps
 from that mean (limit 50 ps)
-Liberty clock-tree path of ``clk``             180.5 to 266.2 ps  no model   124.0 to 181.8 ps
-Liberty clock-tree path of ``cfg_clk``         61.3 to 72.4 ps    no model   41.6 to 46.4 ps
+Liberty clock-tree path of ``clk``             199.1 to 251.0 ps  no model   138.8 to 172.5 ps
+(run 16)
+Liberty clock-tree path of ``cfg_clk``         61.1 to 87.4 ps    no model   42.1 to 58.5 ps
+(run 16)
 =============================================  =================  =========  =================
 
 The insertion rows come from the project's insertion check, which runs at SS
 and FF only, so there is no TT figure. The arrival and offset rows come from
-the sign-off clock check. The Liberty rows are the minimum and maximum
-clock-tree path arcs of the timing models. Their maximum lies below the
-worst measured insertion at both corners. The worst pin at SS is the clock
-pin of ``u_frame_store``, an SRAM, and whether the models leave the SRAM
-clock pins out of these arcs has not been examined.
+the sign-off clock check. The Liberty rows span the early and late
+clock-tree path arcs of the timing models (section 8.1) over their clock-pin
+slews of 10 ps to 100 ps. These arcs give the arrival at the register that
+the port budgets refer to, from an ideal edge at the clock pin, and not the
+worst insertion, so they lie below the insertion rows.
 
 3 Resets
 ========
@@ -394,42 +408,224 @@ ERROR, CHANNELS and FRAMES start again from 0.
 ================
 
 ``make views`` builds every view in the following table from the final
-database into ``build/views/``. The LEF, both Liberty models and both SDC
-files are also committed under ``views/`` as copies of those outputs. The GDS,
-netlist and SPEF are built only.
+database into ``build/views/``. The LEF, the eight Liberty models and both
+SDC files are also committed under ``views/`` as copies of those outputs,
+and every full sign-off compares the committed copies with the rebuilt ones.
+The GDS, netlist and SPEF are built only.
 
-============  =================  ============  ==================================================
-View          File               Kept          Content
-============  =================  ============  ==================================================
-LEF           ``lce.lef``        ``views/``    abstract with outline, pins and obstructions
-Liberty, SS   ``lce_ss.lib``     ``views/``    timing model of ``func`` at SS, 0.63 V, 100 C
-Liberty, FF   ``lce_ff.lib``     ``views/``    timing model of ``func`` at FF, 0.77 V, 0 C
-SDC           ``lce_func.sdc``   ``views/``    constraints of ``func``
-SDC           ``lce_shift.sdc``  ``views/``    constraints of ``shift``
-GDS           ``lce.gds``        built only    layout of the block
-Netlist       ``lce.v``          built only    Verilog gate netlist with the stitched scan chains
-SPEF          ``lce.spef``       built only    extracted parasitics
-============  =================  ============  ==================================================
+================  ================================  ============  =====================================================
+View              File                              Kept          Content
+================  ================================  ============  =====================================================
+LEF               ``lce.lef``                       ``views/``    abstract with outline, pins, cut-outs and obstructions
+Liberty           ``lce_MODE_CORNER_SIDE.lib``      ``views/``    port timing of ``func`` or ``shift`` at SS or FF,
+                                                                  early or late
+SDC               ``lce_func.sdc``                  ``views/``    constraints of ``func``
+SDC               ``lce_shift.sdc``                 ``views/``    constraints of ``shift``
+GDS               ``lce.gds``                       built only    layout of the block
+Netlist           ``lce.v``                         built only    Verilog gate netlist with the stitched scan chains
+SPEF              ``lce.spef``                      built only    extracted parasitics
+================  ================================  ============  =====================================================
 
-The Liberty models leave out the port driver of the block's SDC, so the
-parent's own drivers are timed against them. They hold the latency of the
-block's tree and no source latency. ``make check-views`` times each model in
-a parent netlist between the locked driver and load and compares it with the
-flat block at its corner. In run 14, 5 of the 40 pairs of interface, port
-direction, check and corner agree within 5 ps, and the models read
-optimistic in the others, for causes that lie in the model writer:
+8.1 Timing models
+-----------------
 
-* output hold, by up to 116 ps at SS and 76 ps at FF, because each output
-  arc holds one clock-to-output table, the latest one, which hold reads too,
-* output setup, by 16 to 19 ps at SS and 6 to 8 ps at FF, because the models
-  are written with an ideal edge at the clock ports,
-* input setup and hold, by up to 34 ps at SS and 22 ps at FF, because the
-  models' setup and hold checks carry no derate.
+There is one pair of Liberty models for each mode (``func``, ``shift``) and
+corner (``ss`` at 0.63 V and 100 C, ``ff`` at 0.77 V and 0 C). The early
+model of a pair holds the earliest clock-to-output delays and the late model
+the latest. Both hold the same setup and hold constraints, so either can be
+read alone for checks. Each model has one cell ``lce`` with the VDD and VSS
+pins as ``pg_pin`` groups.
 
-A parent must therefore take port hold from section 4.2 or from flat timing,
-and not from the models. No parent other than the check's own has been
-timed against the views. The reference model of section 9 is delivered as source
-under ``model/``.
+``flow/timing_model.tcl`` measures the tables on the final database with its
+extraction, in one OpenROAD session for each mode and corner, and
+``scripts/liberty_model.py`` writes them out. For each table point the
+session sets every port budget to zero, removes the clock uncertainties and
+the port drivers and loads of the block's SDC, and reads the slack at each
+port. A setup constraint is then the period less the setup slack, a hold
+constraint the negative hold slack, the late delay the period less the setup
+slack and the early delay the hold slack. The models therefore hold the
+following.
+
+* The clock reaches every register through the block's own tree, propagated
+  and derated, from the clock pin. Each table has the clock pin's slew as
+  its first index, from 10 ps to 100 ps.
+* The derates of the block's SDC (0.95 and 1.05, and 0.90 and 1.10 on the
+  SRAMs) are in every arc. The parent must not derate the ``lce`` instance
+  again, for example with ``set_timing_derate -early 1.0 -cell_delay`` and
+  ``-late 1.0`` on the instance.
+* Constraints are indexed by the data pin's slew, from 5 ps to 320 ps, and
+  delays by the output load, from 1 fF to 64 fF. The 8 fF load of the
+  block's SDC is a table point. The pins carry ``max_transition`` and
+  ``max_capacitance`` at the last table point.
+* Every arc carries 2 ps of guard band toward pessimism, since linear
+  interpolation between the table points and the lumped pin load left the
+  models up to 1.6 ps optimistic without it.
+* Clock uncertainty and external budgets are left to the parent's SDC.
+* The input pin capacitance is the total capacitance of the port's net in
+  the extraction, wire included.
+* Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
+  arcs, the early and late arrival at the register that the block's port
+  budgets refer to (section 4.1). OpenROAD's clock-tree builder reads the
+  late one as the pin's insertion delay.
+* ``rst_n`` and ``cfg_rst_n`` carry no arc, because their bound in the
+  block's SDC is a maximum delay without clock latency, which Liberty cannot
+  express. ``scan_en`` and ``test_mode`` carry no arc, because both modes
+  hold them by case analysis.
+
+A parent times scan shift from the ``shift`` models. OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, so in ``shift``
+the registers behind the block's 76 clock gates would go untimed. The shift
+tables are therefore measured with the gates' test enables held at 0, which
+leaves each gate's clock arc unchanged. All nine ``scan_in`` and
+``scan_out`` pins have arcs in the ``shift`` models.
+
+8.2 Which file for which check
+------------------------------
+
+A parent reads the pair of its mode and corner, the early model as the
+minimum library and the late model as the maximum one. The following table
+gives the files for OpenSTA; in other timers the same pair is read in their
+own way for minimum and maximum libraries.
+
+======================  ======================================================================
+Check                   Models
+======================  ======================================================================
+Setup in ``func``       ``read_liberty -min lce_func_ss_early.lib``,
+                        ``read_liberty -max lce_func_ss_late.lib``
+Hold in ``func``        ``read_liberty -min lce_func_ff_early.lib``,
+                        ``read_liberty -max lce_func_ff_late.lib``
+Setup in ``shift``      ``lce_shift_ss_early.lib`` and ``lce_shift_ss_late.lib`` as above
+Hold in ``shift``       ``lce_shift_ff_early.lib`` and ``lce_shift_ff_late.lib`` as above
+Placement, tree, route  the late SS model of ``func``
+======================  ======================================================================
+
+8.3 Accuracy
+------------
+
+``make check-views`` places each pair of models in a parent netlist between
+the locked port driver and load, with the block's derates on the parent's
+cells, and compares the worst slack of each group of ports with the flat
+block's at the same corner and mode. The model's slack must be at most 2 ps
+above the flat block's and at most 10 ps below it. The following table gives
+the flat slack and the difference, model minus flat, for all 80 pairs of run
+16, in ps.
+
+======  ================  =====  ==========  ==========  ===========  ==========
+Corner  Ports             Check  Flat, func  Difference  Flat, shift  Difference
+======  ================  =====  ==========  ==========  ===========  ==========
+SS      ``in`` inputs     setup  51.4        -0.7        6,494.8      -0.7
+SS      ``in`` inputs     hold   83.4        -1.7        92.9         -1.7
+SS      ``in`` outputs    setup  229.9       -0.7        6,769.3      -1.6
+SS      ``in`` outputs    hold   165.8       -1.2        156.4        -1.2
+SS      ``x2`` inputs     setup  99.4        -0.4        6,492.8      -0.4
+SS      ``x2`` inputs     hold   92.9        -1.7        102.3        -1.7
+SS      ``x2`` outputs    setup  249.2       -0.9        6,780.3      -1.6
+SS      ``x2`` outputs    hold   157.6       -1.2        148.1        -1.2
+SS      ``out`` inputs    setup  39.3        -0.7        6,532.7      -0.7
+SS      ``out`` inputs    hold   88.9        -1.6        98.4         -1.6
+SS      ``out`` outputs   setup  118.0       -1.6        6,758.9      -1.6
+SS      ``out`` outputs   hold   112.5       -1.2        103.0        -1.2
+SS      ``cfg`` inputs    setup  1,690.3     -0.5        6,690.3      -0.5
+SS      ``cfg`` inputs    hold   82.3        -1.7        82.3         -1.7
+SS      ``cfg`` outputs   setup  1,653.3     -1.6        6,673.2      -1.6
+SS      ``cfg`` outputs   hold   103.1       -1.2        103.1        -1.2
+SS      ``scan`` inputs   setup  195.3       -0.8        6,688.8      -0.8
+SS      ``scan`` inputs   hold   54.7        -1.6        64.2         -1.6
+SS      ``scan`` outputs  setup  181.7       -1.6        6,619.2      -1.6
+SS      ``scan`` outputs  hold   119.6       -1.2        110.2        -1.2
+FF      ``in`` inputs     setup  246.0       -1.6        6,692.3      -1.6
+FF      ``in`` inputs     hold   33.5        -1.7        39.5         -1.7
+FF      ``in`` outputs    setup  362.7       -1.5        6,872.3      -1.7
+FF      ``in`` outputs    hold   81.0        -1.8        75.0         -1.8
+FF      ``x2`` inputs     setup  280.8       -1.6        6,677.1      -1.6
+FF      ``x2`` inputs     hold   34.3        -1.7        40.3         -1.7
+FF      ``x2`` outputs    setup  398.0       -1.5        6,878.5      -1.7
+FF      ``x2`` outputs    hold   74.4        -1.8        68.4         -1.8
+FF      ``out`` inputs    setup  209.1       -1.6        6,705.4      -1.6
+FF      ``out`` inputs    hold   34.8        -1.7        40.8         -1.7
+FF      ``out`` outputs   setup  292.7       -1.7        6,862.7      -1.7
+FF      ``out`` outputs   hold   56.3        -1.8        50.3         -1.8
+FF      ``cfg`` inputs    setup  1,788.2     -1.6        6,788.2      -1.6
+FF      ``cfg`` inputs    hold   30.7        -1.7        30.7         -1.7
+FF      ``cfg`` outputs   setup  1,768.1     -1.7        6,776.0      -1.7
+FF      ``cfg`` outputs   hold   49.8        -1.8        49.8         -1.8
+FF      ``scan`` inputs   setup  305.1       -1.6        6,774.0      -1.6
+FF      ``scan`` inputs   hold   26.3        -1.7        32.3         -1.7
+FF      ``scan`` outputs  setup  318.0       -1.7        6,740.1      -1.7
+FF      ``scan`` outputs  hold   55.8        -1.8        49.8         -1.8
+======  ================  =====  ==========  ==========  ===========  ==========
+
+No pair reads optimistic. Without the guard band the differences were
++0.2 ps to +1.6 ps on the same database.
+
+8.4 Supply connection
+---------------------
+
+The block's ``VDD`` and ``VSS`` pins are its M9 straps (section 1.2), and a
+parent grid joins them on M9. ``make parent`` builds the trial parent of
+section 8.5 in this way. Its grid has M8 straps outside the block and M9
+straps at the block's pitch of 10.8 um. The block is placed at a whole
+number of M9 pitches, so the parent's M9 straps fall on the block's pins.
+OpenROAD's grid generator stops every strap short of a block, so
+``flow/parent/pdn_bridge.tcl`` joins each parent M9 strap across the block
+on top of the pin of its own net. ``check_power_grid`` then finds both nets
+connected with the block's pins included, and removing the joins makes it
+fail on ``u_lce/VDD``.
+
+8.5 Trial parent
+----------------
+
+``make parent`` builds a small parent from the committed views alone, and
+``make signoff`` runs it. The parent holds one ``lce`` read from
+``views/lce.lef`` and the models, 250 parent flops on every stream and
+register-port bit in both directions, and the clocks, resets and test ports
+as parent ports. OpenROAD places it, builds its clock tree, routes it through
+detailed routing and checks the supply. Its timing from the models is given
+in the following table, worst slack in ps from run 16. Setup is at SS and
+hold at FF.
+
+================  ==========  =========  ===========  ==========  ================  ===============
+Ports             func setup  func hold  shift setup  shift hold  Flat, func setup  Flat, func hold
+================  ==========  =========  ===========  ==========  ================  ===============
+``in`` inputs     420.7       44.2       9,420.7      44.2        51.4              33.5
+``in`` outputs    617.4       78.5       9,699.4      78.5        229.9             81.0
+``x2`` inputs     358.4       72.3       9,358.4      72.3        99.4              34.3
+``x2`` outputs    651.2       34.3       9,775.1      34.3        249.2             74.4
+``out`` inputs    395.2       76.6       9,395.2      76.6        39.3              34.8
+``out`` outputs   620.7       31.3       9,747.5      31.3        118.0             56.3
+``cfg`` inputs    3,606.5     33.6       9,606.5      33.6        1,690.3           30.7
+``cfg`` outputs   3,590.5     32.5       9,610.5      32.5        1,653.3           49.8
+``scan`` inputs   155.1       6.5        6,655.1      6.5         195.3             26.3
+``scan`` outputs  190.2       72.6       6,588.0      72.6        181.7             55.8
+================  ==========  =========  ===========  ==========  ================  ===============
+
+The pins of the table are the block's, so an input row times a path from a
+parent flop into the block and an output row a path from the block to a
+parent flop. The last two columns give the flat block's slack for the same
+group under its own budgets (section 8.3), which assume a parent whose port
+registers are clocked at the block's reference arrival. The trial parent
+clocks its flops about 33 ps after that at SS, and its ``scan_in`` pins come
+straight from parent ports, budgeted as in section 4.1 against the parent
+flops' mean arrival, which leaves 6.5 ps of hold at FF there. The detailed router ended with 0 violations
+after 4 passes, ``check_power_grid`` found ``VDD`` and ``VSS`` connected
+with the block's pins included, and the flow took 7 minutes at 4
+threads. The layout picture is ``runs/parent.png``.
+
+8.6 Open items
+--------------
+
+* The guard band is all that separates the models from the bound on the
+  optimistic side. A parent whose port nets or clock slews lie far from
+  those of the views check can read differences beyond those of section 8.3.
+* The reset pins carry no arc. A parent bounds the path from its reset
+  source to each reset pin within the 1.0 ns of section 4.1, less the
+  block's own share.
+* The trial parent's M9 joins over the block were checked by the router and
+  ``check_power_grid`` only. No merged GDS of parent and block has been
+  through DRC.
+* The parent's clock-tree builder balances its flops to the late
+  clock-tree arc at SS. At FF it leaves them up to 18 ps before the block's
+  reference, which the parent's hold repair covers.
 
 9 Reference model
 =================

@@ -13,7 +13,8 @@ the parasitics are placement estimates; runs 5 to 8 use the built tree with
 placement estimates, and runs 9 to 13 give sign-off's figures from its own
 extraction of the routed database. Run 10 is the first full pass, built by
 ``make signoff`` from a clean checkout, and run 14 the release run under
-``--release``. Area is the
+``--release``. Run 16, the release run of 1.0.1, started from the flow results
+of run 15, whose final database is byte-equal to that of run 14. Area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -45,10 +46,15 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
                                                      sign-off
 14      release 1.0 (08)                 68b9f0e     ECO,          +45.4     0         +4.4         0         0    12,161.2
                                                      sign-off
+15      release 1.0.1, stopped at        7743a3c     ECO, views    not read  not read  not read     0         0    not read
+        the views (09)
+16      release 1.0.1 (09)               dbd2d3b     views,        +45.4     0         +4.4         0         0    12,161.2
+                                         on run 15   sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
-``placed.png`` (run 3) and ``routed.png`` (run 13), with the macros in dark
-blue, flip-flops coloured by unit and other cells in grey, and
-``congestion.png`` is the routing-usage map of run 13.
+``placed.png`` (run 3) and ``routed.png`` (run 16), with the macros in dark
+blue, flip-flops coloured by unit and other cells in grey,
+``congestion.png`` is the routing-usage map of run 16, and ``parent.png`` is
+the trial parent of run 16. The pictures of run 16 carry their legends.

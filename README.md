@@ -9,7 +9,7 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 13, equal to the release run 14): macros in dark blue, flops coloured by unit](runs/routed.png)
+![Routed lce (run 16, a database byte-equal to the release run 14), flops coloured by unit as its legend gives](runs/routed.png)
 
 The block is **signed off and released as 1.0**: run 14, `make signoff`
 from a clean checkout of 68b9f0e with the sign-off command under
@@ -19,9 +19,47 @@ passing, the committed views equal to the rebuilt ones and the figures within
 (`runs/08_release.rst`). The outline is the frozen one, and every port path
 keeps at least 10 ps of hold at FF (`runs/07_closure.rst`).
 
+Release 1.0.1 changes only the hand-off views, which a parent can now use
+as delivered: early and late Liberty models for each mode and corner within
+2 ps of the flat block's port timing, a LEF abstract whose pins and supply
+straps a parent can reach, and a trial parent built from those views alone
+(`make parent`). The layout, RTL, final database and sign-off figures are
+those of release 1.0.
+
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
 Specification, section 8, which also gives the frozen outline).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit dbd2d3b. Run 15, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 7743a3c with an empty
+`build/`, rebuilt the final database byte-equal to run 14's and stopped at
+the views, where two of the four model sessions shared a report file. Run 16,
+the same command on a clean checkout of dbd2d3b at the same path, with
+`build/` holding run 15's results (the flow's stamps hash the inputs, which
+were unchanged, so it started at the views), gives SIGNOFF PASS with the
+committed views equal to the rebuilt ones and every script of the project
+passing, the views check and the trial parent among them
+(`runs/09_views.rst`). What changed:
+
+- The Liberty models are written by the project's own characterisation
+  (`flow/timing_model.tcl`, `scripts/liberty_model.py`), one early and one
+  late model for each of `func` and `shift` at SS and FF. Each arc holds the
+  derated clock through the block's tree from the clock pin, indexed by the
+  clock pin's slew, with 2 ps of guard band. In run 16 the model's slack is
+  0.4 to 1.8 ps below the flat block's on all 80 pairs of interface,
+  direction, check, corner and mode (run 14: up to 116 ps above).
+- The views check compares those 80 pairs against a bound of 2 ps above and
+  10 ps below the flat slack, without allowances, and refuses a LEF pin that
+  lies under an obstruction of its own layer.
+- The LEF abstract keeps an opening at each signal pin and over each M9
+  supply strap (`scripts/abstract_lef.py`).
+- `make parent` places, clocks and routes a 250-flop parent around one
+  block from `views/` alone, with 0 router violations, both supplies
+  connected through the block's M9 pins, and positive slack from the models
+  at SS and FF in both modes (integration notes, section 8.5).
+- The layout picture and the routing-usage map carry legends.
 
 ## Release 1.0
 
@@ -107,18 +145,24 @@ routed form, which also adds and resizes cells and routes every signal net
 again (`ECO_REROUTE=changed` routes only the changed nets), into
 `build/flow/results/lce_eco_route/`; sign-off reads it with
 `-D eco=lce_eco_route`. `make views` writes the hand-off views to
-`build/views/` (GDS, LEF abstract, SS and FF Liberty each from a session with
-only its corner loaded, netlist, SPEF, and the SDC of each mode), and
-`make commit-views` copies the committed ones to `views/`. `make signoff`
+`build/views/` (GDS, LEF abstract, early and late Liberty models for each
+mode at SS and FF, netlist, SPEF, and the SDC of each mode), and
+`make commit-views` copies the committed ones to `views/`. `make parent`
+builds the trial parent from `views/` into `build/parent/`. `make signoff`
 builds all of that from a clean checkout and runs the sign-off command with
 every group in both modes, which also compares `views/` with the rebuilt
 views, then the project's own scripts: SLVT share, scan chains, scan shift
 simulation, insertion delay, transpose-network length, the floorplan check,
-the views check, the four-state reset check, hold buffers and the port-path
-hold check. The release run is `make signoff SIGNOFF_FLAGS=--release`, and
+the views check, the trial parent, the four-state reset check, hold buffers
+and the port-path hold check. The release run is `make signoff SIGNOFF_FLAGS=--release`, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` again after a change that
 moves the main figures. `make pictures` writes the layout picture and the
-routing-usage map. Each stage reruns only when the content of
+routing-usage map, each with its legend. The tests of the views check and of
+the trial parent's checks run on a built database, outside `make signoff`:
+`tests/checks/check_views_test.sh build/views build/flow/results/lce_eco`
+(16 cases, among them a model with an output-hold arc 5 ps optimistic and
+one with a setup arc 15 ps pessimistic) and `make test-parent-checks`
+(16 cases). Both passed on the views of 7743a3c. Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
@@ -147,17 +191,18 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   pass 0 and the skid buffer's full condition already holds `in_tready` low,
   but no proof of this is in the repository, and no test was found that
   catches either mutant.
-- The Liberty models read optimistic against the flat block: output hold by
-  up to 116 ps at SS, input setup by up to 34 ps, output setup by up to
-  19 ps (`runs/07_closure.rst`, section 8). The causes lie in the model
-  writer, which keeps one table per output arc and no derate on checks. A
-  parent takes port hold from the integration notes, section 4.2.
+- The Liberty models sit 0.4 to 1.8 ps on the pessimistic side of the
+  flat block in the views check of run 16, and 1.6 ps of that margin is the
+  guard band's. A parent whose port nets or clock slews lie far from those
+  of the check can read other differences. The reset pins carry no arc, so a
+  parent bounds its reset paths by hand (integration notes, section 8.6).
 - The port-path hold check reads two files that the sign-off command writes
   (its FF extraction and the constraints it resolved at FF), so that its
   reference registers are sign-off's. A change of the command's output
   layout would stop the check, which then fails.
-- The LEF abstract obstructs M1 to M9 over the whole outline, the M9 supply
-  pins included, and no parent grid has been connected to those pins.
+- The trial parent's M9 joins over the block were checked by the router and
+  `check_power_grid` only; no merged GDS of parent and block has been
+  through DRC.
 - Hold buffers are 6,416, 70 % of them on scan links, whose flops lie
   1.35 um apart at the median (`runs/07_closure.rst`, section 6). Stitching inside
   clock leaves would save most of them; it is left for later work.

@@ -192,8 +192,8 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   but no proof of this is in the repository, and no test was found that
   catches either mutant.
 - The Liberty models sit 0.4 to 1.8 ps on the pessimistic side of the
-  flat block in the views check of run 16, and 1.6 ps of that margin is the
-  guard band's. A parent whose port nets or clock slews lie far from those
+  flat block in the views check of run 16 only through their 2 ps guard
+  band; without it they read up to 1.6 ps optimistic. A parent whose port nets or clock slews lie far from those
   of the check can read other differences. The reset pins carry no arc, so a
   parent bounds its reset paths by hand (integration notes, section 8.6).
 - The port-path hold check reads two files that the sign-off command writes

@@ -57,7 +57,7 @@ PLACE_INPUTS     = $(RESULTS)/2_floorplan.odb $(FLOW_FILES) $(SDC_FILES) \
                    flow/scan_stitch.tcl flow/pre_resize.tcl
 
 BACK_FILES       = $(FLOW_FILES) flow/backend.mk $(SDC_FILES)
-CTS_INPUTS       = $(RESULTS)/3_place.odb $(BACK_FILES) \
+CTS_INPUTS       = $(RESULTS)/3_place.odb $(BACK_FILES) flow/scan_restitch.tcl \
                    flow/pre_cts.tcl flow/post_cts.tcl flow/name_check.tcl
 ROUTE_INPUTS     = $(RESULTS)/4_cts.odb $(BACK_FILES) \
                    flow/pre_global_route.tcl
@@ -380,6 +380,10 @@ scan-sim: $(STAMPS)/$(ECO_NAME).done
 	python3 scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v \
 	    --chains $(ECO_RESULTS)/scan_chains.txt --work build/checks/scan_sim
 
+# Release 1.1 targets of the hold repair
+HOLD_BUFFERS_MAX      := 1900
+HOLD_BUFFERS_SCAN_MAX := 500
+
 # Every check runs even when an earlier one fails, and the target fails
 # if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -397,7 +401,8 @@ signoff: views
 	$(MAKE) parent || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
 	$(MAKE) -C tests/reset4 || failed=1; \
-	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb || failed=1; \
+	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb \
+	    --max-total $(HOLD_BUFFERS_MAX) --max-scan $(HOLD_BUFFERS_SCAN_MAX) || failed=1; \
 	scripts/check_port_hold.sh $(ECO_RESULTS)/6_final.odb build/signoff_full/parasitics/FF.spef \
 	    build/signoff_full || failed=1; \
 	python3 scripts/congestion_map.py $(ECO_RESULTS)/6_final.def \

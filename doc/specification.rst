@@ -528,7 +528,11 @@ while it shifts. There are nine chains, eight on ``clk`` and one on
 ``cfg_clk``, so no chain crosses a clock and no lock-up latch is needed.
 Synchronizer first stages and reset synchronizers are on no chain. The chains
 are stitched after placement, and their lengths are given in the placement
-record.
+record. Once the clock tree is built they are stitched again by clock leaf.
+Each ``clk`` chain keeps its length and takes whole leaves in order of the
+leaf centre from west to east, so a leaf is split only where a chain ends.
+Within a chain the flops of one leaf follow each other, and the chain runs
+in the direction that gives its links between leaves the least adverse skew.
 
 6 Floorplan
 ===========
@@ -654,8 +658,13 @@ The ``clk`` tree is rooted at the south-centre pin and built with M5 and M6
 wire parasitics. Before the tree is built, each clock gate with more than 160
 registers is copied once for each cluster of its registers, each copy is
 placed at its cluster's centre, and every gate is swapped to
-``ICGx4_ASAP7_75t_SL``. The tree uses ``BUFx16f_ASAP7_75t_SL`` and leaves of
-at most 20 flops within 40 um. The SRAM clock pins are hung on the register
+``ICGx4_ASAP7_75t_SL``. The tree is built from ``BUFx16f_ASAP7_75t_SL`` with
+leaves of at most 20 flops within 40 um, and each buffer is then sized to its
+load. A buffer takes the smallest of BUFx4f, BUFx6f, BUFx12f and BUFx16f at
+which its loads see at most 35 ps of slew at the slow corner, in LVT at the
+leaves and in SLVT above them. Leaves of 20 flops load a buffer with 5 to
+23 fF (9 fF median), within what a BUFx6f drives at that slew, so the cluster
+size is kept. The SRAM clock pins are hung on the register
 tree after it is built, each through a buffer of its own fed from the net
 above the nearest register leaf. Insertion delay is aimed at 280 ps at the slow corner, against the
 350 ps limit. The 70 ps margin covers the macro clock pins added after the

@@ -10,7 +10,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LCE_ROOT)/flow/post_cts.tcl
 export PRE_CTS_TCL            = $(LCE_ROOT)/flow/pre_cts.tcl
 
-# One strong buffer for the whole tree, in SLVT for the shorter insertion
+# The builder places one strong buffer everywhere, and flow/post_cts.tcl
+# then sizes each tree buffer to its load
 export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_SL
 
 # Leaves of at most 20 flops within 40 um took 7 ps off the mean insertion
@@ -22,9 +23,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 20 \
                                 -sink_clustering_max_diameter 40
 
-# Hold is repaired at the fast corner with room for the difference between
-# placement estimates and extracted parasitics
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired at the fast corner to the 8 ps uncertainty of the SDC
+# alone. Port paths and SRAM pins carry margins of their own in
+# flow/lce_flow.sdc.
+export HOLD_SLACK_MARGIN      = 0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -19,6 +19,7 @@ set eco_dir $::env(RESULTS_DIR)
 # margin of the flow's SDC is the flow's repair target, not the ECO's.
 set ::clock_tree_built 1
 set ::lce_port_hold_margin 0
+set ::lce_sram_hold_margin 0
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
 read_spef -corner slow $eco_dir/7_0_start.spef

@@ -24,13 +24,13 @@ set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 # alone, so the block keeps at least 10 ps of hold slack at FF on every path
 # from an input port and to an output port (integration notes, port
 # budgets). The flow repairs those paths against minimum external delays
-# that lie this far below the sign-off budgets, on top of the flow's
-# HOLD_SLACK_MARGIN, so that the margin outlasts the step from placement
-# estimates to extracted parasitics. The resets carry no hold relation and
-# keep their budget. The ECO sets the margin to 0 and judges the sign-off
-# budgets.
+# that lie 20 ps below the sign-off budgets: the 10 ps promised, and 10 ps
+# for the step from placement estimates to extracted parasitics, which took
+# 10.6 ps off the worst SRAM hold path of release 1.0. The resets carry no
+# hold relation and keep their budget. The ECO sets the margin to 0 and
+# judges the sign-off budgets.
 if {![info exists ::lce_port_hold_margin]} {
-    set ::lce_port_hold_margin 15
+    set ::lce_port_hold_margin 20
 }
 set lce_port_min [expr {-$::lce_port_hold_margin}]
 foreach {reference inputs outputs} [list \
@@ -42,4 +42,17 @@ foreach {reference inputs outputs} [list \
         $cfg_outside $cfg_test_inputs $cfg_test_outputs] {
     set_input_delay  {*}$reference -min $lce_port_min $inputs
     set_output_delay {*}$reference -min $lce_port_min $outputs
+}
+
+# SRAM hold margin. Register-to-register paths are repaired to the 8 ps
+# hold uncertainty alone. The SRAM input pins keep 12 ps more, because the
+# SRAM write and address paths lost up to 10.6 ps from placement estimates
+# to extracted parasitics in release 1.0, where other paths lost less. The
+# ECO sets this margin to 0 as well.
+if {![info exists ::lce_sram_hold_margin]} {
+    set ::lce_sram_hold_margin 12
+}
+set lce_sram_clocks [get_pins -quiet {u_*.u_macro/clk u_*.u_macro/wclk u_*.u_macro/rclk}]
+if {$::lce_sram_hold_margin > 0 && [llength $lce_sram_clocks] > 0} {
+    set_clock_uncertainty -hold [expr {8 + $::lce_sram_hold_margin}] $lce_sram_clocks
 }

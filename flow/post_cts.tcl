@@ -133,6 +133,74 @@ source $::env(LCE_ROOT)/flow/name_check.tcl
 lce_check_net_names post_cts
 
 # ----------------------------------------------------------------------------
+# Tree buffer sizes
+# ----------------------------------------------------------------------------
+
+# The builder used BUFx16f everywhere, and its leaves drove a median of
+# 9 fF with 16 ps of slew at SS. The tree was 36 % of the logic power on the
+# workload of release 1.0.1. Each buffer now takes the smallest of the
+# sizes below whose loads see at most 35 ps at SS, leaves in LVT and the
+# branches above them in SLVT. The smaller input pins also speed up the
+# branches, which took 66 ps off the median insertion in a trial on the
+# release tree.
+set clock_slew_limit 35
+set_wire_rc -clock -layers {M5 M6}
+estimate_parasitics -placement
+
+proc lce_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+
+set leaf_buffers   {}
+set branch_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_sram_* $name]} {
+        continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set flops 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0} {
+        lappend leaf_buffers $inst
+    } else {
+        lappend branch_buffers $inst
+    }
+}
+
+set sizes [dict create]
+foreach {group flavour} [list $leaf_buffers L $branch_buffers SL] {
+    foreach inst $group {
+        set cell [get_cells [$inst getName]]
+        foreach size {BUFx4f BUFx6f BUFx12f BUFx16f} {
+            replace_cell $cell ${size}_ASAP7_75t_$flavour
+            if {[lce_load_slew $inst] <= $clock_slew_limit} {
+                break
+            }
+        }
+        dict incr sizes [[$inst getMaster] getName]
+    }
+}
+puts "post_cts: [llength $leaf_buffers] leaf and [llength $branch_buffers] branch buffers sized"
+dict for {master count} $sizes {
+    puts [format "post_cts: %6d %s" $count $master]
+}
+
+# ----------------------------------------------------------------------------
 # Repair against the built tree
 # ----------------------------------------------------------------------------
 
@@ -142,6 +210,13 @@ lce_check_net_names post_cts
 set ::clock_tree_built 1
 read_sdc $::env(LCE_SDC)
 estimate_parasitics -placement
+
+# The chains are stitched again by clock leaf before hold repair. A few
+# new links run between leaves far apart, and their slew is repaired first.
+source $::env(LCE_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design_helper
+
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min

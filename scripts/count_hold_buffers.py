@@ -2,7 +2,8 @@
 # count_hold_buffers.py  Hold buffers per SRAM macro and endpoint kind
 # ============================================================================
 #
-#   openroad -python -no_splash scripts/count_hold_buffers.py DATABASE
+#   openroad -python -no_splash scripts/count_hold_buffers.py DATABASE \
+#       [--max-total N] [--max-scan N]
 #
 # Hold repair names its cells hold*. A buffer counts for a macro when it
 # lies on the buffer chain that ends at one of the macro's input pins.
@@ -12,7 +13,9 @@
 # of several kinds counts once, in the first of them in the order of KINDS,
 # since a register or macro pin ends a hold path and a gate input does not.
 
+import argparse
 import collections
+import os
 import sys
 
 import odb
@@ -130,12 +133,14 @@ def count_kinds(holds):
 # ----------------------------------------------------------------------------
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: count_hold_buffers.py DATABASE")
-        sys.exit(2)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--max-total", type=int)
+    parser.add_argument("--max-scan", type=int)
+    args = parser.parse_args()
     tech = Tech()
     design = Design(tech)
-    design.readDb(sys.argv[1])
+    design.readDb(args.database)
     block = design.getBlock()
 
     holds = [inst for inst in block.getInsts() if inst.getName().startswith("hold")]
@@ -184,6 +189,19 @@ def main():
         print(f"logic gate inputs behind the buffers: {listed}")
     for key, _ in KINDS:
         print(f"hold_buffers_{key:<8} {counted[key]}")
+
+    # Targets of the release, when given
+    over = []
+    if args.max_total is not None and total > args.max_total:
+        over.append(f"{total} hold buffers in all, target {args.max_total}")
+    if args.max_scan is not None and counted["scan"] > args.max_scan:
+        over.append(f"{counted['scan']} on scan links, target {args.max_scan}")
+    if over:
+        print("count_hold_buffers: FAIL " + "; ".join(over))
+        sys.stdout.flush()
+        os._exit(1)
+    if args.max_total is not None or args.max_scan is not None:
+        print("count_hold_buffers: targets met")
 
 
 main()

@@ -60,6 +60,12 @@ reason = "scan flops are swapped in at the floorplan and chains are stitched aft
 [power]
 workload = "test=workload"
 
+# Release 1.1 target of the project, not a limit of the specification: the
+# logic power 5 % below release 1.0.1's 42.0 mW beside the SRAMs' 58.5 mW
+[[goal]]
+figure = "power_mw"
+max    = 98.4
+
 # ----------------------------------------------------------------------------
 # Crossings between clk and cfg_clk, and the reset pins
 # ----------------------------------------------------------------------------

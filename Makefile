@@ -400,6 +400,7 @@ signoff: views
 	$(MAKE) check-views || failed=1; \
 	$(MAKE) parent || failed=1; \
 	$(MAKE) scan-sim || failed=1; \
+	$(MAKE) power-breakdown || failed=1; \
 	$(MAKE) -C tests/reset4 || failed=1; \
 	$(OPENROAD_PYTHON) scripts/count_hold_buffers.py $(ECO_RESULTS)/6_final.odb \
 	    --max-total $(HOLD_BUFFERS_MAX) --max-scan $(HOLD_BUFFERS_SCAN_MAX) || failed=1; \
@@ -408,6 +409,18 @@ signoff: views
 	python3 scripts/congestion_map.py $(ECO_RESULTS)/6_final.def \
 	    --out build/checks/congestion.png || failed=1; \
 	exit $$failed
+
+# Power of the final database by group, unit, clock gate and flavour, from
+# the power run of the last full sign-off
+.PHONY: power-breakdown test-power-breakdown
+
+power-breakdown:
+	$(OPENROAD_PYTHON) scripts/power_breakdown.py --signoff build/signoff_full \
+	    --odb $(ECO_RESULTS)/6_final.odb \
+	    --work build/checks/power_breakdown --out build/checks/power_breakdown.rst
+
+test-power-breakdown:
+	tests/checks/power_breakdown_test.sh build/signoff_full $(ECO_RESULTS)/6_final.odb
 
 # Layout picture and routing-usage map of the final database for runs/
 LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef

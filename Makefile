@@ -160,7 +160,7 @@ ECO_ROUTE        := 0
 ECO_REROUTE      := all
 ECO_NAME    := $(if $(filter 1,$(ECO_ROUTE)),lce_eco_route,lce_eco)
 ECO_RESULTS := $(FLOW_DIR)/results/$(ECO_NAME)
-ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl \
+ECO_INPUTS   = $(RESULTS)/6_final.odb $(BACK_FILES) flow/eco_start.tcl flow/eco.tcl flow/eco_recover.tcl \
                flow/name_check.tcl
 
 ORFS_ECO = $(ORFS_BACK) RESULTS_DIR=$(abspath $(ECO_RESULTS)) \

@@ -108,6 +108,8 @@ proc eco_swap_only {block} {
 
 if {!$::env(LCE_ECO_ROUTE)} {
     eco_swap_only $block
+    eco_report "after the swaps"
+    source $::env(LCE_ROOT)/flow/eco_recover.tcl
     eco_report "after"
     write_db $eco_dir/6_1_fill.odb
     write_sdc -no_timestamp $eco_dir/6_1_fill.sdc

@@ -1,0 +1,298 @@
+# ============================================================================
+# eco_recover.tcl  Hold by slower flavours, then flavour recovery
+# ============================================================================
+
+# Both steps only move cells between flavours of one footprint, so the
+# routed wires stay valid. Clock-network cells and macros never change.
+
+set recover_setup_floor 30.0
+set recover_port_hold   10.0
+set recover_guard       25.0
+
+proc recover_slower {master} {
+    if {[regexp {^(\w+_ASAP7_75t)_SL$} $master -> stem]} {
+        return ${stem}_L
+    }
+    if {[regexp {^(\w+_ASAP7_75t)_L$} $master -> stem]} {
+        return ${stem}_R
+    }
+    return ""
+}
+
+# Flops may go slower only on a failing hold path, where the launching flop
+# is often the only cell of a scan link. Elsewhere their setup and hold
+# times stay as they are.
+proc recover_movable {cell {flops 0}} {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(clkbuf|clkload|delaybuf|cts)} $name] || [regexp {_root_buffer$} $name]} {
+        return 0
+    }
+    if {!$flops && [regexp {^(SDF|DFF|ASYNC|DHL|DLL)} $master]} {
+        return 0
+    }
+    if {[regexp {^(ICG|TAP|FILLER|DECAP|TIE)} $master] || [recover_slower $master] eq ""} {
+        return 0
+    }
+    return 1
+}
+
+# Worst setup slack through a cell, over its output pins
+proc recover_setup_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc recover_is_port {object} {
+    return [expr {[string first / [get_full_name $object]] < 0}]
+}
+
+# Movable cells driving a pin of the given paths, read before any swap.
+# With loads, every cell on the nets of the paths counts too, since a slower
+# flavour can load a net more: 130 such gates on one enable net took 20 ps
+# off paths that held no swapped cell.
+proc recover_path_cells {paths flops {loads 0}} {
+    set names [dict create]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ni {output input}} {
+                continue
+            }
+            set cells {}
+            if {![recover_is_port $pin] && [get_property $pin direction] eq "output"} {
+                lappend cells [get_cells -of_objects $pin]
+            }
+            if {$loads && [get_property $pin direction] eq "output"} {
+                foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+                    lappend cells [get_cells -of_objects $load]
+                }
+            }
+            foreach cell $cells {
+                if {$loads || [recover_movable $cell $flops]} {
+                    dict set names [get_full_name $cell] 1
+                }
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+proc recover_slvt_count {} {
+    set count 0
+    foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL"] {
+        if {![regexp {^(TAP|FILLER|DECAP)} [get_property $cell ref_name]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The worst paths are searched afresh, since report_worst_slack read
+# -1575 ps after the swaps where no path was under 28 ps
+proc recover_worst {delay} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc recover_summary {title} {
+    set setup [recover_worst max]
+    set hold  [recover_worst min]
+    puts [format "recover: %s, setup %.1f ps, hold %.1f ps, SLVT cells %d" $title $setup $hold [recover_slvt_count]]
+}
+
+# Hold endpoints under target: register paths at 0 ps, port paths at the
+# port margin, with the sign-off budgets that eco.tcl has read
+proc recover_hold_misses {} {
+    set misses {}
+    set paths [find_timing_paths -path_delay min -slack_max $::recover_port_hold \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set target 0.0
+        if {[recover_is_port [get_property $path startpoint]] || [recover_is_port [get_property $path endpoint]]} {
+            set target $::recover_port_hold
+        }
+        if {$slack < $target} {
+            lappend misses [list $path $slack $target]
+        }
+    }
+    return $misses
+}
+
+set slvt_before [recover_slvt_count]
+recover_summary "before"
+
+# ----------------------------------------------------------------------------
+# Hold by slower flavours
+# ----------------------------------------------------------------------------
+
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+    set misses [recover_hold_misses]
+    puts "recover: hold round $round, [llength $misses] endpoints under target"
+    if {[llength $misses] == 0} {
+        break
+    }
+
+    # Cells of each failing data path, the launching flop included, one
+    # flavour slower where the setup slack through them can spare it. The
+    # paths are read whole first, since a swap frees them.
+    set candidates [recover_path_cells [lmap miss $misses {lindex $miss 0}] 1]
+    set swapped [dict create]
+    foreach name $candidates {
+        set cell [get_cells $name]
+        if {[recover_setup_slack $cell] >= $::recover_setup_floor + $::recover_guard} {
+            dict set swapped $name [get_property $cell ref_name]
+        }
+    }
+    dict for {name master} $swapped {
+        replace_cell [get_cells $name] [recover_slower $master]
+    }
+
+    # A swap that took the setup slack through its cell under the floor is
+    # undone
+    set undone 0
+    dict for {name master} $swapped {
+        set cell [get_cells $name]
+        if {[recover_setup_slack $cell] < $::recover_setup_floor} {
+            replace_cell $cell $master
+            incr undone
+        }
+    }
+    incr hold_swaps [expr {[dict size $swapped] - $undone}]
+    puts "recover: hold round $round, [dict size $swapped] cells slower, $undone undone"
+    if {[dict size $swapped] == $undone} {
+        break
+    }
+}
+foreach miss [recover_hold_misses] {
+    lassign $miss path slack target
+    puts [format "recover: hold miss %.1f ps (target %.0f) %s to %s" $slack $target \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+recover_summary "after hold swaps ($hold_swaps cells)"
+
+# ----------------------------------------------------------------------------
+# Flavour recovery
+# ----------------------------------------------------------------------------
+
+# Every movable cell whose setup slack leaves the floor and the guard goes
+# one flavour slower. Endpoints that then fall under the floor, or under
+# their own slack where that was already lower, get the swapped cells of
+# their worst path back, until none is left.
+proc recover_endpoint_slacks {} {
+    set slacks [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $::recover_setup_floor \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+
+# An endpoint may lose up to 0.5 ps from recovered cells that lie beside
+# its path and load its nets only at second hand. No cell of such a path
+# changes.
+set recover_tolerance 0.5
+
+proc recover_worse {low_before} {
+    set worse {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::recover_setup_floor \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set floor $::recover_setup_floor
+        if {[dict exists $low_before $endpoint]} {
+            set floor [dict get $low_before $endpoint]
+        }
+        if {[get_property $path slack] >= $floor - $::recover_tolerance} {
+            continue
+        }
+        lappend worse $path
+    }
+    return $worse
+}
+
+# Two passes: the second, with a smaller guard, takes what the first left
+# between the guards, and the reverts of both keep the floor
+proc recover_pass {guard} {
+    set low_before [recover_endpoint_slacks]
+    set recovered [dict create]
+    foreach cell [get_cells *] {
+        if {![recover_movable $cell]} {
+            continue
+        }
+        if {[recover_setup_slack $cell] < $::recover_setup_floor + $guard} {
+            continue
+        }
+        dict set recovered [get_full_name $cell] [get_property $cell ref_name]
+    }
+    dict for {name master} $recovered {
+        replace_cell [get_cells $name] [recover_slower $master]
+    }
+    puts "recover: guard $guard ps, [dict size $recovered] cells one flavour slower"
+
+    # LCE_RECOVER_REVERT=0 leaves the reverts out, which the test of this
+    # step uses to see the floor check fail
+    set rounds 20
+    if {[info exists ::env(LCE_RECOVER_REVERT)] && !$::env(LCE_RECOVER_REVERT)} {
+        set rounds 0
+    }
+    set reverted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set worse [recover_worse $low_before]
+        if {[llength $worse] == 0} {
+            break
+        }
+        set count 0
+        foreach name [recover_path_cells $worse 0 1] {
+            if {[dict exists $recovered $name]} {
+                replace_cell [get_cells $name] [dict get $recovered $name]
+                dict unset recovered $name
+                incr count
+            }
+        }
+        incr reverted $count
+        puts "recover: setup round $round, [llength $worse] endpoints under the floor, $count cells back"
+        if {$count == 0} {
+            foreach path [lrange $worse 0 9] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                set before [expr {[dict exists $low_before $endpoint] ? [format %.1f [dict get $low_before $endpoint]] : "above"}]
+                puts [format "recover: %.1f ps (before %s) %s" [get_property $path slack] $before $endpoint]
+            }
+            error "recover: [llength $worse] endpoints under the floor with no swapped cell left on their paths"
+        }
+    }
+    if {[llength [recover_worse $low_before]] > 0} {
+        error "recover: setup endpoints still under the floor after $rounds rounds"
+    }
+
+    set flavours [dict create]
+    dict for {name master} $recovered {
+        dict incr flavours "[lindex [split $master _] end] to [lindex [split [recover_slower $master] _] end]"
+    }
+    puts "recover: guard $guard ps, [dict size $recovered] cells kept slower ($reverted back): $flavours"
+}
+
+recover_pass 25.0
+recover_pass 10.0
+
+# ----------------------------------------------------------------------------
+# Final state
+# ----------------------------------------------------------------------------
+
+set slvt_after [recover_slvt_count]
+recover_summary "after recovery"
+if {$slvt_after > $slvt_before} {
+    error "recover: SLVT cells rose from $slvt_before to $slvt_after"
+}
+set misses [recover_hold_misses]
+puts "recover: [llength $misses] hold endpoints under target after recovery"

@@ -5,7 +5,7 @@
 # Both steps only move cells between flavours of one footprint, so the
 # routed wires stay valid. Clock-network cells and macros never change.
 
-set recover_setup_floor 30.0
+set recover_setup_floor 35.0
 set recover_port_hold   10.0
 set recover_guard       25.0
 
@@ -44,6 +44,21 @@ proc recover_setup_slack {cell} {
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
+        }
+    }
+    return $worst
+}
+
+set recover_slew_ceiling 250.0
+
+proc recover_load_slew {cell} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
         }
     }
     return $worst
@@ -274,6 +289,20 @@ proc recover_pass {guard} {
     if {[llength [recover_worse $low_before]] > 0} {
         error "recover: setup endpoints still under the floor after $rounds rounds"
     }
+
+    # A slower driver of a long net with ample slack can break the slew
+    # limit (320 ps at SS): the scan enable of the generator's clock gates
+    # read 331 ps at sign-off. Drivers whose loads see more than the slew
+    # ceiling go back.
+    set slew_back 0
+    dict for {name master} $recovered {
+        if {[recover_load_slew [get_cells $name]] > $::recover_slew_ceiling} {
+            replace_cell [get_cells $name] $master
+            dict unset recovered $name
+            incr slew_back
+        }
+    }
+    puts "recover: guard $guard ps, $slew_back cells back for slew above $::recover_slew_ceiling ps"
 
     set flavours [dict create]
     dict for {name master} $recovered {

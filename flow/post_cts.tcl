@@ -139,11 +139,11 @@ lce_check_net_names post_cts
 # The builder used BUFx16f everywhere, and its leaves drove a median of
 # 9 fF with 16 ps of slew at SS. The tree was 36 % of the logic power on the
 # workload of release 1.0.1. Each buffer now takes the smallest of the
-# sizes below whose loads see at most 35 ps at SS, leaves in LVT and the
-# branches above them in SLVT. The smaller input pins also speed up the
-# branches, which took 66 ps off the median insertion in a trial on the
-# release tree.
-set clock_slew_limit 35
+# sizes below whose loads see at most 25 ps at SS on placement estimates,
+# leaves in LVT and the branches above them in SLVT. At 35 ps three leaves
+# of the register file, routed around the SRAM banks, read twice their
+# estimate and broke the 60 ps clock-pin slew limit at TT.
+set clock_slew_limit 25
 set_wire_rc -clock -layers {M5 M6}
 estimate_parasitics -placement
 
@@ -182,19 +182,48 @@ foreach inst [$block getInsts] {
     }
 }
 
-set sizes [dict create]
+# A buffer sized before the buffers below it saw their larger input pins,
+# and one sized after its parent can leave the parent's loads slower, so
+# the pass is repeated, upsizing only, until every load meets the limit
+set sizes_order {BUFx4f BUFx6f BUFx12f BUFx16f}
 foreach {group flavour} [list $leaf_buffers L $branch_buffers SL] {
     foreach inst $group {
         set cell [get_cells [$inst getName]]
-        foreach size {BUFx4f BUFx6f BUFx12f BUFx16f} {
+        foreach size $sizes_order {
             replace_cell $cell ${size}_ASAP7_75t_$flavour
             if {[lce_load_slew $inst] <= $clock_slew_limit} {
                 break
             }
         }
-        dict incr sizes [[$inst getMaster] getName]
     }
 }
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set upsized 0
+    foreach inst [concat $leaf_buffers $branch_buffers] {
+        if {[lce_load_slew $inst] <= $clock_slew_limit} {
+            continue
+        }
+        regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour
+        set index [lsearch $sizes_order $size]
+        if {$index < [llength $sizes_order] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $sizes_order [incr index]]_ASAP7_75t_$flavour
+            incr upsized
+        }
+    }
+    puts "post_cts: sizing pass $pass upsized $upsized buffers"
+    if {$upsized == 0} {
+        break
+    }
+}
+set sizes [dict create]
+set over 0
+foreach inst [concat $leaf_buffers $branch_buffers] {
+    dict incr sizes [[$inst getMaster] getName]
+    if {[lce_load_slew $inst] > $clock_slew_limit} {
+        incr over
+    }
+}
+puts "post_cts: $over tree buffers drive loads above $clock_slew_limit ps at the strongest size"
 puts "post_cts: [llength $leaf_buffers] leaf and [llength $branch_buffers] branch buffers sized"
 dict for {master count} $sizes {
     puts [format "post_cts: %6d %s" $count $master]

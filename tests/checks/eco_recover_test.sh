@@ -27,7 +27,7 @@ run_eco() {
     make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
         DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work" \
         RESULTS_DIR="$work" LOG_DIR="$work" REPORTS_DIR="$work" OBJECTS_DIR="$work/objects" \
-        NUM_CORES=8 run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=eco_$1 \
+        NUM_CORES=4 run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=eco_$1 \
         LCE_ECO_SETUP_MARGIN=15 LCE_ECO_HOLD_MARGIN=8 LCE_ECO_ROUTE=0 LCE_ECO_REROUTE=all \
         LCE_RECOVER_REVERT=$2 > "$work/eco_$1.out" 2>&1
 }

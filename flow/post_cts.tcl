@@ -138,11 +138,13 @@ lce_check_net_names post_cts
 
 # The builder used BUFx16f everywhere, and its leaves drove a median of
 # 9 fF with 16 ps of slew at SS. The tree was 36 % of the logic power on the
-# workload of release 1.0.1. Each buffer now takes the smallest of the
-# sizes below whose loads see at most 25 ps at SS on placement estimates,
-# leaves in LVT and the branches above them in SLVT. At 35 ps three leaves
-# of the register file, routed around the SRAM banks, read twice their
-# estimate and broke the 60 ps clock-pin slew limit at TT.
+# workload of release 1.0.1. Each leaf buffer now takes the smallest of the
+# sizes below, in LVT, whose flops see at most 25 ps at SS on placement
+# estimates. At 35 ps three leaves of the register file, routed around the
+# SRAM banks, read twice their estimate and broke the 60 ps clock-pin slew
+# limit at TT. The branches above the leaves keep BUFx16f SLVT: sized the
+# same way, a 150 um branch read 25 ps on estimates and 83 ps once routed,
+# and the worst insertion rose to 359 ps at SS.
 set clock_slew_limit 25
 set_wire_rc -clock -layers {M5 M6}
 estimate_parasitics -placement
@@ -182,49 +184,46 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A buffer sized before the buffers below it saw their larger input pins,
-# and one sized after its parent can leave the parent's loads slower, so
-# the pass is repeated, upsizing only, until every load meets the limit
+# A leaf whose flops still see more than the limit after its first pass
+# is upsized once more, until every leaf meets it or is at BUFx16f
 set sizes_order {BUFx4f BUFx6f BUFx12f BUFx16f}
-foreach {group flavour} [list $leaf_buffers L $branch_buffers SL] {
-    foreach inst $group {
-        set cell [get_cells [$inst getName]]
-        foreach size $sizes_order {
-            replace_cell $cell ${size}_ASAP7_75t_$flavour
-            if {[lce_load_slew $inst] <= $clock_slew_limit} {
-                break
-            }
+foreach inst $leaf_buffers {
+    set cell [get_cells [$inst getName]]
+    foreach size $sizes_order {
+        replace_cell $cell ${size}_ASAP7_75t_L
+        if {[lce_load_slew $inst] <= $clock_slew_limit} {
+            break
         }
     }
 }
 for {set pass 1} {$pass <= 4} {incr pass} {
     set upsized 0
-    foreach inst [concat $leaf_buffers $branch_buffers] {
+    foreach inst $leaf_buffers {
         if {[lce_load_slew $inst] <= $clock_slew_limit} {
             continue
         }
-        regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour
+        regexp {^(BUFx\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> size
         set index [lsearch $sizes_order $size]
         if {$index < [llength $sizes_order] - 1} {
-            replace_cell [get_cells [$inst getName]] [lindex $sizes_order [incr index]]_ASAP7_75t_$flavour
+            replace_cell [get_cells [$inst getName]] [lindex $sizes_order [incr index]]_ASAP7_75t_L
             incr upsized
         }
     }
-    puts "post_cts: sizing pass $pass upsized $upsized buffers"
+    puts "post_cts: sizing pass $pass upsized $upsized leaf buffers"
     if {$upsized == 0} {
         break
     }
 }
 set sizes [dict create]
 set over 0
-foreach inst [concat $leaf_buffers $branch_buffers] {
+foreach inst $leaf_buffers {
     dict incr sizes [[$inst getMaster] getName]
     if {[lce_load_slew $inst] > $clock_slew_limit} {
         incr over
     }
 }
-puts "post_cts: $over tree buffers drive loads above $clock_slew_limit ps at the strongest size"
-puts "post_cts: [llength $leaf_buffers] leaf and [llength $branch_buffers] branch buffers sized"
+puts "post_cts: $over leaf buffers drive flops above $clock_slew_limit ps at the strongest size"
+puts "post_cts: [llength $leaf_buffers] leaf buffers sized, [llength $branch_buffers] branch buffers kept"
 dict for {master count} $sizes {
     puts [format "post_cts: %6d %s" $count $master]
 }

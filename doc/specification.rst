@@ -659,12 +659,14 @@ wire parasitics. Before the tree is built, each clock gate with more than 160
 registers is copied once for each cluster of its registers, each copy is
 placed at its cluster's centre, and every gate is swapped to
 ``ICGx4_ASAP7_75t_SL``. The tree is built from ``BUFx16f_ASAP7_75t_SL`` with
-leaves of at most 20 flops within 40 um, and each buffer is then sized to its
-load. A buffer takes the smallest of BUFx4f, BUFx6f, BUFx12f and BUFx16f at
-which its loads see at most 35 ps of slew at the slow corner, in LVT at the
-leaves and in SLVT above them. Leaves of 20 flops load a buffer with 5 to
-23 fF (9 fF median), within what a BUFx6f drives at that slew, so the cluster
-size is kept. The SRAM clock pins are hung on the register
+leaves of at most 20 flops within 40 um, and each leaf buffer is then sized
+to its flops. A leaf takes the smallest of BUFx4f, BUFx6f, BUFx12f and
+BUFx16f in LVT at which its flops see at most 25 ps of slew at the slow
+corner on placement estimates. Leaves of 20 flops load a buffer with 5 to
+23 fF (9 fF median), within what a BUFx6f or BUFx12f drives at that slew, so
+the cluster size is kept. The branches above the leaves keep BUFx16f SLVT,
+because their long wires read up to three times their estimate once routed.
+The SRAM clock pins are hung on the register
 tree after it is built, each through a buffer of its own fed from the net
 above the nearest register leaf. Insertion delay is aimed at 280 ps at the slow corner, against the
 350 ps limit. The 70 ps margin covers the macro clock pins added after the

@@ -51,13 +51,19 @@ proc recover_setup_slack {cell} {
 
 set recover_slew_ceiling 250.0
 
-proc recover_load_slew {cell} {
+# Worst slew at the loads of a cell and at the loads of those loads, since
+# a slower input slew passes on: a BUFx5 moved to RVT left the 108 loads of
+# the BUFx10 behind it at 362 ps at sign-off
+proc recover_load_slew {cell {levels 2}} {
     set worst 0.0
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
         foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
             set slew [get_property $load slew_max]
             if {$slew ne "" && $slew > $worst} {
                 set worst $slew
+            }
+            if {$levels > 1} {
+                set worst [expr {max($worst, [recover_load_slew [get_cells -of_objects $load] [expr {$levels - 1}]])}]
             }
         }
     }
@@ -184,6 +190,13 @@ for {set round 1} {$round <= 4} {incr round} {
             incr undone
         }
     }
+    dict for {name master} $swapped {
+        set cell [get_cells $name]
+        if {[get_property $cell ref_name] ne $master && [recover_load_slew $cell] > $::recover_slew_ceiling} {
+            replace_cell $cell $master
+            incr undone
+        }
+    }
     incr hold_swaps [expr {[dict size $swapped] - $undone}]
     puts "recover: hold round $round, [dict size $swapped] cells slower, $undone undone"
     if {[dict size $swapped] == $undone} {
@@ -292,8 +305,8 @@ proc recover_pass {guard} {
 
     # A slower driver of a long net with ample slack can break the slew
     # limit (320 ps at SS): the scan enable of the generator's clock gates
-    # read 331 ps at sign-off. Drivers whose loads see more than the slew
-    # ceiling go back.
+    # read 331 ps at sign-off. Cells whose loads, or the loads behind them,
+    # see more than the slew ceiling go back.
     set slew_back 0
     dict for {name master} $recovered {
         if {[recover_load_slew [get_cells $name]] > $::recover_slew_ceiling} {

@@ -14,7 +14,9 @@ placement estimates, and runs 9 to 13 give sign-off's figures from its own
 extraction of the routed database. Run 10 is the first full pass, built by
 ``make signoff`` from a clean checkout, and run 14 the release run under
 ``--release``. Run 16, the release run of 1.0.1, started from the flow results
-of run 15, whose final database is byte-equal to that of run 14. Area is the
+of run 15, whose final database is byte-equal to that of run 14. Run 18 is
+the release command from a clean checkout of the recovery work, which did
+not pass. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -50,6 +52,10 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
         the views (09)
 16      release 1.0.1 (09)               dbd2d3b     views,        +45.4     0         +4.4         0         0    12,161.2
                                          on run 15   sign-off
+17      restitched chains, sized tree,   e226976,    ECO,          +31.8     0         +0.4         0         0    11,426.3
+        recovery (10)                    e1654c3     sign-off
+18      release 1.1 candidate, failed    0d12967     ECO, views,   +21.7     0         +0.1         0         0    11,546.4
+        (10)                                         sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion

@@ -26,9 +26,71 @@ straps a parent can reach, and a trial parent built from those views alone
 (`make parent`). The layout, RTL, final database and sign-off figures are
 those of release 1.0.
 
+Release 1.1, which recovers area and power at the same outline, pins and
+RTL, is **not signed off**. The flow of this commit builds its candidate:
+in run 18, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with
+an empty `build/`, power falls from 100.55 mW to 94.80 mW and the hold
+buffers from 6,416 to 1,936, but sign-off fails the clock-pin slew of one
+register-file leaf and the slew of one data net, and setup at SS reads
++21.7 ps against the +30 ps target (`runs/10_recovery.rst`). Those items,
+and the views and figures that still belong to release 1.0.1, are listed in
+`signoff/pending`.
+
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
 Specification, section 8, which also gives the frozen outline).
+
+## Release 1.1, work in progress
+
+The recovery work of commits e226976 to 0d12967 changes the flow from the
+clock tree on, and the flow's hold margins, which placement also reads.
+What changed:
+
+- The scan chains are stitched again by clock leaf once the tree is built
+  (`flow/scan_restitch.tcl`), which cut the links between leaves from 5,452
+  to 994.
+- Hold is repaired to the SDC's 8 ps uncertainty on register paths, with
+  20 ps below the budgets on port paths and 12 ps of extra uncertainty on
+  SRAM pins (`flow/lce_flow.sdc`), in place of 15 ps on every endpoint.
+- The tree's leaf buffers are sized to their flops in LVT (BUFx4f to
+  BUFx16f, 25 ps of estimated slew at SS), and the branches keep BUFx16f
+  SLVT.
+- The swap-only ECO mends hold misses by slower flavours and then moves
+  every cell with ample setup slack one flavour slower
+  (`flow/eco_recover.tcl`).
+- `make power-breakdown` splits the sign-off power by group, unit, clock
+  gate and flavour, and `make signoff` runs it.
+
+The figures of run 18 against release 1.0.1 are given in the following
+table (`runs/10_recovery.rst`, section 5).
+
+| Figure | Release 1.0.1 | Run 18 | Target |
+|---|---|---|---|
+| `power_mw` at TT, workload | 100.55 mW | 94.80 mW | 98.4 mW |
+| logic power (less the SRAMs) | 42.01 mW | 36.26 mW | 39.9 mW |
+| clock tree power | 14.87 mW | 9.69 mW | none |
+| hold buffers, in all and on scan links | 6,416 and 4,511 | 1,936 and 213 | 1,900 and 500 |
+| placed cells without taps | 83,867 | 79,316 | 79,387 |
+| setup at SS, `func` | +45.4 ps | +21.7 ps | +30 ps |
+| hold at FF | +4.4 ps | +0.1 ps | 0 ps |
+| port-path hold at FF | +21.7 ps | +9.74 ps (`scan_in[5]`) | 10 ps |
+| insertion at SS | 309.0 ps | 316.0 ps | 350 ps |
+| clock-pin slew at TT | 50.3 ps | 64.2 ps | 60 ps |
+| SLVT share | 6.05 % | 1.03 % | not above 1.0.1 |
+| IR drop, VDD | 1.46 % | 1.46 % | 2 % |
+
+Still open for 1.1: the register-file leaves, whose routes around the SRAM
+bank read twice the estimate that sizing uses; a net of 108 loads that
+routing leaves at 372 ps of slew; a recovery floor that the flow's own
+timing does not hold at sign-off; 36 hold buffers over the target and
+0.26 ps on `scan_in[5]`; and registers behind new clock gates, which the
+breakdown offers (2,250 ungated flops that toggle in under 10 % of their
+cycles, 2.58 mW of clock pins) but which need an RTL change.
+
+Release 1.0.1 is rebuilt from its own commit: on a clean checkout of
+dbd2d3b with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release`.
+Its flow does not depend on any later file, and `views/` and
+`runs/signoff.csv` of this commit are still those of 1.0.1.
 
 ## Release 1.0.1
 
@@ -162,7 +224,12 @@ the trial parent's checks run on a built database, outside `make signoff`:
 `tests/checks/check_views_test.sh build/views build/flow/results/lce_eco`
 (16 cases, among them a model with an output-hold arc 5 ps optimistic and
 one with a setup arc 15 ps pessimistic) and `make test-parent-checks`
-(16 cases). Both passed on the views of 7743a3c. Each stage reruns only when the content of
+(16 cases). Both passed on the views of 7743a3c. `make power-breakdown`
+writes `build/checks/power_breakdown.rst` from the last full sign-off, and
+its test is `make test-power-breakdown` (9 cases, passed on release
+1.0.1). The ECO's recovery step is tested by
+`tests/checks/eco_recover_test.sh build/flow/results/lce_eco` (2 cases,
+passed on run 17's database). Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
@@ -203,9 +270,12 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 - The trial parent's M9 joins over the block were checked by the router and
   `check_power_grid` only; no merged GDS of parent and block has been
   through DRC.
-- Hold buffers are 6,416, 70 % of them on scan links, whose flops lie
-  1.35 um apart at the median (`runs/07_closure.rst`, section 6). Stitching inside
-  clock leaves would save most of them; it is left for later work.
+- In release 1.0.1 hold buffers are 6,416, 70 % of them on scan links. The
+  flow of this commit stitches the chains by clock leaf and leaves 1,936
+  (213 on scan links) in run 18, 36 over its target of 1,900.
+- The swap-only ECO judges its recovery floor on the flow's own extraction,
+  which read setup 13 ps better than sign-off in run 18 and 3.5 ps worse in
+  run 17, and SRAM hold paths up to 11 ps worse than sign-off.
 - The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because

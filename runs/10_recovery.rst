@@ -202,6 +202,11 @@ clock-pin slew at TT (limit 60 ps)              50.3 ps         68.9 ps        6
 In run 18 the three register-file leaves reached BUFx16f LVT and still gave
 seven clock pins of ``hidden[9]`` 64.2 ps at TT. In run 17 their nets read
 twice their estimate after routing, which sizing on estimates does not see.
+The cause is their place. The leaf buffers of ``hidden[8]`` to ``hidden[10]``
+stand at x = 19.8 um, west of ``u_spectrum0`` (x = 22.1 to 38.9 um, y = 71.5
+to 155.5 um), beside one flop of each leaf, while the other seven or eight
+flops lie east of the macro at x = 41 to 47 um and y = 86 to 92 um. Each
+leaf net therefore runs around the macro.
 The layout picture and routing-usage map of run 18 are
 ``runs/routed_run18.png`` and ``runs/congestion_run18.png``.
 
@@ -338,11 +343,12 @@ loads of ``place6985`` (362 ps at SS, as in run 18), and passed slack with
 7 Open for release 1.1
 ======================
 
-* The leaves of the register file's gates need a shorter route or a
-  stronger buffer than BUFx16f, since an SLVT leaf took only 1 ps off
-  (section 6). The register file's flops lie on both sides of the SRAM bank
-  at the west edge (``runs/routed_run18.png``). Whether one leaf spans the
-  bank was not traced.
+* The leaves of the register file's gates ``hidden[8]`` to ``hidden[10]``
+  each hold one flop west of ``u_spectrum0`` and their buffer stands there
+  too, so their nets run around the macro (section 3). A stronger buffer
+  does not help (an SLVT leaf took 1 ps off, section 6). The leaf buffer
+  has to stand among the flops east of the macro, or the lone flop has to
+  join a leaf of its own side.
 * The net behind ``place6985`` needs repair after detailed routing, or a
   slew margin at the global-route repair.
 * The recovery floor should be judged on sign-off's extraction, or port

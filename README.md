@@ -79,8 +79,9 @@ table (`runs/10_recovery.rst`, section 5).
 | SLVT share | 6.05 % | 1.03 % | not above 1.0.1 |
 | IR drop, VDD | 1.46 % | 1.46 % | 2 % |
 
-Still open for 1.1: the register-file leaves, whose routes around the SRAM
-bank read twice the estimate that sizing uses; a net of 108 loads that
+Still open for 1.1: three register-file leaves, whose buffer stands west
+of the spectrum SRAM beside one flop while the rest of their flops lie east
+of it, so each leaf net runs around the macro; a net of 108 loads that
 routing leaves at 372 ps of slew; a recovery floor that the flow's own
 timing does not hold at sign-off; 36 hold buffers over the target and
 0.26 ps on `scan_in[5]`; and registers behind new clock gates, which the

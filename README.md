@@ -230,7 +230,7 @@ writes `build/checks/power_breakdown.rst` from the last full sign-off, and
 its test is `make test-power-breakdown` (9 cases, passed on release
 1.0.1). The ECO's recovery step is tested by
 `tests/checks/eco_recover_test.sh build/flow/results/lce_eco` (2 cases,
-passed on run 17's database). Each stage reruns only when the content of
+passed on run 18's database). Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 

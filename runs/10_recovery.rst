@@ -230,7 +230,8 @@ touches clock-network cells or macros.
   path). Drivers whose loads see more than 250 ps of slew go back too.
 * The ECO's test (``tests/checks/eco_recover_test.sh``) passes the step as
   the flow runs it and refuses it without its reverts. It passed on the
-  extraction of run 18 with the committed step: "recover: after recovery,
+  extraction of run 18 with the committed step, its first case still with
+  the SLVT leaf swap of section 6, which was dropped afterwards: "recover: after recovery,
   setup 34.7 ps, hold 0.0 ps, SLVT cells 815", and "setup endpoints still
   under the floor after 0 rounds" without reverts.
 

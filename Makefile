@@ -146,8 +146,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.want
 # routed database by flow/eco.tcl, with parasitics that flow/eco_start.tcl
 # extracts once it has found no net named after an instance. Its
 # database then gets the flow's final report and GDS in a folder of its own,
-# which holds the views that sign-off reads.
-ECO_SETUP_MARGIN := 15
+# which holds the views that sign-off reads. Paths under the setup margin
+# get faster flavours: 33 ps, so that sign-off, which read 1.5 ps less than
+# the ECO on run 18's extraction, keeps the release 1.1 target of +30 ps.
+ECO_SETUP_MARGIN := 33
 ECO_HOLD_MARGIN  := 8
 
 # 1 adds buffers and routes the changed nets again; 0 swaps flavours only.

@@ -17,13 +17,20 @@ set eco_dir $::env(RESULTS_DIR)
 # annotates only one corner, and the fast corner's hold reads wrong.
 # The ECO judges the ports by the sign-off budgets: the port-path hold
 # margin of the flow's SDC is the flow's repair target, not the ECO's.
+#
+# The SPEF is read before the SDC, because the port budgets count from the
+# register at the mean clock arrival, which the SDC picks when it is read.
+# Read the other way round, the ECO of run 18 took a register whose
+# extracted arrival was 14 ps earlier than that of sign-off's register, and
+# read the worst input path at +35.7 ps where sign-off read +21.7 ps
+# (runs/10_recovery.rst, section 5).
+read_spef -corner slow $eco_dir/7_0_start.spef
+read_spef -corner fast $eco_dir/7_0_start.spef
 set ::clock_tree_built 1
 set ::lce_port_hold_margin 0
 set ::lce_sram_hold_margin 0
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $eco_dir/7_0_start.spef
-read_spef -corner fast $eco_dir/7_0_start.spef
 
 proc eco_report {title} {
     puts "eco: $title"

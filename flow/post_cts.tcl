@@ -3,6 +3,75 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Leaf buffers beside their flops
+# ----------------------------------------------------------------------------
+
+# The builder places a gate's leaf buffers near the gate. The register-file
+# words hidden[8] to hidden[11] have flops on both sides of u_spectrum0,
+# and their gates stand west of it, so in run 18 the builder left the
+# buffers of the east leaves at x = 19.8 um, 30 to 41 um from their flops,
+# and the leaf nets ran around the macro: 64.2 ps of clock-pin slew at TT
+# against the 60 ps limit. A leaf buffer more than 20 um from the medoid of
+# its flops is moved onto that medoid, with the builder's dummy loads on its
+# net; the wire to the macro's far side is then on the branch net, which a
+# BUFx16f drives. Detailed placement at the
+# end of this step legalises it.
+set leaf_move_limit [expr {20 * $dbu}]
+set leaves_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver NULL
+    set sinks  {}
+    set dummies {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [[$iterm getInst] getLocation]
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "NULL" || [llength $sinks] == 0 || $others > 0} {
+        continue
+    }
+    if {![string match clkbuf_* [$driver getName]] ||
+        ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set medoid   {}
+    set shortest inf
+    foreach sink $sinks {
+        set sum 0
+        foreach other $sinks {
+            incr sum [expr {abs([lindex $sink 0] - [lindex $other 0]) + abs([lindex $sink 1] - [lindex $other 1])}]
+        }
+        if {$sum < $shortest} {
+            set shortest $sum
+            set medoid   $sink
+        }
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - [lindex $medoid 0]) + abs($y - [lindex $medoid 1])}]
+    if {$distance > $leaf_move_limit} {
+        $driver setLocation {*}$medoid
+        foreach dummy $dummies {
+            $dummy setLocation {*}$medoid
+        }
+        incr leaves_moved
+        puts [format "post_cts: leaf %-56s moved %5.1f um to its flops" [$driver getName] \
+            [expr {double($distance) / $dbu}]]
+    }
+}
+puts "post_cts: $leaves_moved leaf buffers moved to their flops"
 
 # ----------------------------------------------------------------------------
 # Register leaves
@@ -77,7 +146,6 @@ foreach net [$block getNets] {
 # on a leaf it was clocked 60 ps after the registers. Each pin gets its own
 # buffer beside the macro, fed from the net that feeds the nearest leaf of
 # its clock, so it sits at the level of that leaf.
-set dbu         [$block getDbUnitsPerMicron]
 set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $::lce_macro_clock_pins {
     lassign $entry inst_name pin_name clock_port
@@ -249,7 +317,20 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold is repaired with the platform's delay cells HB1xp67 to HB4xp67 as
+# well as buffers. The platform's dont-use pattern *xp* bars them with the
+# small cells; they are freed for hold repair only, after setup repair, so
+# that no other repair takes them. Run 18, with buffers alone, inserted 1,697
+# hold buffers here and 239 at global route, 1,936 against the target of
+# 1,900.
+repair_timing_helper -setup
+set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+if {[llength $hold_delay_cells] == 0} {
+    error "post_cts: no HB delay cells in the libraries"
+}
+unset_dont_use $hold_delay_cells
+repair_timing_helper -hold
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

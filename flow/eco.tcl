@@ -29,6 +29,7 @@ read_spef -corner fast $eco_dir/7_0_start.spef
 set ::clock_tree_built 1
 set ::lce_port_hold_margin 0
 set ::lce_sram_hold_margin 0
+set ::lce_scan_in_hold_extra 0
 read_sdc $::env(LCE_SDC)
 set_propagated_clock [all_clocks]
 

@@ -77,7 +77,8 @@ proc recover_is_port {object} {
 # Movable cells driving a pin of the given paths, read before any swap.
 # With loads, every cell on the nets of the paths counts too, since a slower
 # flavour can load a net more: 130 such gates on one enable net took 20 ps
-# off paths that held no swapped cell.
+# off paths that held no swapped cell. So do the drivers of the side inputs
+# of the path's cells.
 proc recover_path_cells {paths flops {loads 0}} {
     set names [dict create]
     foreach path $paths {
@@ -90,9 +91,29 @@ proc recover_path_cells {paths flops {loads 0}} {
             if {![recover_is_port $pin] && [get_property $pin direction] eq "output"} {
                 lappend cells [get_cells -of_objects $pin]
             }
-            if {$loads && [get_property $pin direction] eq "output"} {
+            # An input port drives its net too: a slower load there adds to
+            # the delay of the port's driving cell
+            set drives [expr {[get_property $pin direction] eq "output" ||
+                              ([recover_is_port $pin] && [get_property $pin direction] eq "input")}]
+            if {$loads && $drives} {
                 foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
                     lappend cells [get_cells -of_objects $load]
+                }
+            }
+            # The timer gives an output pin the worst slew over all of its
+            # cell's arcs, so a slower driver of a side input slows the
+            # path's next stage: in run 19 a side input of a NAND2 took its
+            # output slew from 40.7 to 44.3 ps and the endpoint 0.9 ps
+            # under its slack, with no swapped cell on the path or its nets
+            if {$loads && ![recover_is_port $pin] && [get_property $pin direction] eq "output"} {
+                foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                    set net [get_nets -quiet -of_objects $input]
+                    if {$net eq ""} {
+                        continue
+                    }
+                    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                        lappend cells [get_cells -of_objects $driver]
+                    }
                 }
             }
             foreach cell $cells {
@@ -295,6 +316,10 @@ proc recover_pass {guard} {
                 set endpoint [get_full_name [get_property $path endpoint]]
                 set before [expr {[dict exists $low_before $endpoint] ? [format %.1f [dict get $low_before $endpoint]] : "above"}]
                 puts [format "recover: %.1f ps (before %s) %s" [get_property $path slack] $before $endpoint]
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    puts [format "recover:     %-60s %8.1f" [get_full_name $pin] [get_property $point arrival]]
+                }
             }
             error "recover: [llength $worse] endpoints under the floor with no swapped cell left on their paths"
         }

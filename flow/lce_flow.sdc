@@ -44,6 +44,19 @@ foreach {reference inputs outputs} [list \
     set_output_delay {*}$reference -min $lce_port_min $outputs
 }
 
+# The scan inputs drive the first flop of their chain through the port
+# buffer alone, so their hold is the clock skew between the reference
+# register and that flop, which the placement estimates do not hold: in
+# run 19 scan_in[5] was repaired to 20 ps on estimates and read 4.1 ps on
+# the extraction, where every other port group kept 16 ps or more. They are
+# repaired 10 ps further below the budgets. The ECO sets this to 0 too.
+if {![info exists ::lce_scan_in_hold_extra]} {
+    set ::lce_scan_in_hold_extra 10
+}
+set lce_scan_min [expr {-$::lce_port_hold_margin - $::lce_scan_in_hold_extra}]
+set_input_delay {*}$outside     -min $lce_scan_min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$cfg_outside -min $lce_scan_min $cfg_test_inputs
+
 # SRAM hold margin. Register-to-register paths are repaired to the 8 ps
 # hold uncertainty alone. The SRAM input pins keep 12 ps more, because the
 # SRAM write and address paths lost up to 10.6 ps from placement estimates
@@ -52,7 +65,10 @@ foreach {reference inputs outputs} [list \
 if {![info exists ::lce_sram_hold_margin]} {
     set ::lce_sram_hold_margin 12
 }
+# With a margin of 0 the pins get the clock's own 8 ps, since a session
+# that has read an SDC with the margin keeps the pin value otherwise: the
+# ECO of runs 18 and 19 read the SRAM pins with 20 ps that way.
 set lce_sram_clocks [get_pins -quiet {u_*.u_macro/clk u_*.u_macro/wclk u_*.u_macro/rclk}]
-if {$::lce_sram_hold_margin > 0 && [llength $lce_sram_clocks] > 0} {
+if {[llength $lce_sram_clocks] > 0} {
     set_clock_uncertainty -hold [expr {8 + $::lce_sram_hold_margin}] $lce_sram_clocks
 }

@@ -23,12 +23,20 @@ for file in 7_0_start.odb 7_0_start.sdc 7_0_start.spef; do
     ln -s "$source_dir/$file" "$work/$file"
 done
 
+# The ECO's margins as the Makefile sets them
+setup_margin=$(sed -n 's/^ECO_SETUP_MARGIN *:= *\([0-9]*\).*/\1/p' "$root/Makefile")
+hold_margin=$(sed -n 's/^ECO_HOLD_MARGIN *:= *\([0-9]*\).*/\1/p' "$root/Makefile")
+if [ -z "$setup_margin" ] || [ -z "$hold_margin" ]; then
+    echo "eco_recover_test: FAIL no ECO_SETUP_MARGIN or ECO_HOLD_MARGIN in the Makefile"
+    exit 1
+fi
+
 run_eco() {
     make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" \
         DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work" \
         RESULTS_DIR="$work" LOG_DIR="$work" REPORTS_DIR="$work" OBJECTS_DIR="$work/objects" \
         NUM_CORES=4 run RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=eco_$1 \
-        LCE_ECO_SETUP_MARGIN=15 LCE_ECO_HOLD_MARGIN=8 LCE_ECO_ROUTE=0 LCE_ECO_REROUTE=all \
+        LCE_ECO_SETUP_MARGIN=$setup_margin LCE_ECO_HOLD_MARGIN=$hold_margin LCE_ECO_ROUTE=0 LCE_ECO_REROUTE=all \
         LCE_RECOVER_REVERT=$2 > "$work/eco_$1.out" 2>&1
 }
 

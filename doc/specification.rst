@@ -659,9 +659,11 @@ wire parasitics. Before the tree is built, each clock gate with more than 160
 registers is copied once for each cluster of its registers, each copy is
 placed at its cluster's centre, and every gate is swapped to
 ``ICGx4_ASAP7_75t_SL``. The tree is built from ``BUFx16f_ASAP7_75t_SL`` with
-leaves of at most 20 flops within 40 um, and each leaf buffer is then sized
-to its flops. A leaf takes the smallest of BUFx4f, BUFx6f, BUFx12f and
-BUFx16f in LVT at which its flops see at most 25 ps of slew at the slow
+leaves of at most 20 flops within 40 um. A leaf buffer that the builder
+leaves more than 20 um from the medoid of its flops, as it does where a
+gate's registers lie on both sides of a macro, is moved onto that medoid, and
+each leaf buffer is then sized to its flops. A leaf takes the smallest of
+BUFx4f, BUFx6f, BUFx12f and BUFx16f in LVT at which its flops see at most 25 ps of slew at the slow
 corner on placement estimates. Leaves of 20 flops load a buffer with 5 to
 23 fF (9 fF median), within what a BUFx6f or BUFx12f drives at that slew, so
 the cluster size is kept. The branches above the leaves keep BUFx16f SLVT,

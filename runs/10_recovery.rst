@@ -344,7 +344,107 @@ Sign-off still failed the clock-pin slew (63.2 ps) and the slew of the 65
 loads of ``place6985`` (362 ps at SS, as in run 18), and passed slack with
 +22.8 ps of setup at SS and +0.1 ps of hold at FF.
 
-7 Open for release 1.1
+7 Run 19: the causes of run 18's misses
+=======================================
+
+Run 19 is ``make signoff`` at 4227c8b in the build of run 18, whose stage
+hashes left synthesis, floorplan and placement as they were, so it started
+at the clock tree. It stopped in the ECO (section 7.4). Each change answers
+one miss of run 18.
+
+7.1 Register-file leaves
+------------------------
+
+Read on the clock-tree database of run 18, the east leaves of the register
+file's gates ``hidden[8]`` to ``hidden[11]`` hold five to eight flops each,
+all east of ``u_spectrum0`` at x = 40.6 to 47.2 um, and their buffers and
+the builder's dummy loads stand at x = 19.8 um, west of the macro, beside
+the gates. Each gate clocks registers on both sides of the macro, so its
+centre, where the flow places it, falls on the west edge. Section 3 says
+that each leaf held one flop on the west side; that was wrong, the leaf
+buffer stands there alone.
+
+``flow/post_cts.tcl`` now moves a leaf buffer that stands more than 20 um
+from the medoid of its flops onto that medoid, with the dummy loads of its
+net, before sizing. The wire across the macro is then on the branch net,
+which a BUFx16f SLVT drives. Run 19 printed:
+
+::
+
+    post_cts: leaf clkbuf_2_3__f_u_regfile.hidden\[8\].u_clock_gate.gated_clk moved  39.9 um to its flops
+    post_cts: leaf clkbuf_2_2__f_u_regfile.hidden\[9\].u_clock_gate.gated_clk moved  32.2 um to its flops
+    post_cts: 9 leaf buffers moved to their flops
+    post_cts: 13 leaf buffers drive flops above 25 ps at the strongest size
+    post_cts:    469 BUFx6f_ASAP7_75t_L
+    post_cts:    414 BUFx12f_ASAP7_75t_L
+    post_cts:     96 BUFx4f_ASAP7_75t_L
+    post_cts:     20 BUFx16f_ASAP7_75t_L
+
+Eight of the nine leaves are those of ``hidden[8]`` to ``hidden[11]``, the
+ninth is one of ``hidden[19]``. Run 18 had 28 leaves at BUFx16f LVT.
+
+7.2 Hold buffers
+----------------
+
+The hold repair after the tree may now use the platform's delay cells
+HB1xp67 to HB4xp67. The platform's dont-use pattern ``*xp*`` bars them with
+the small cells, so ``flow/post_cts.tcl`` frees them for the hold repair
+only, after the setup repair, and bars them again. The resizer took
+HB4xp67 RVT for every hold cell. The clock-tree step inserted 835 hold
+cells (run 18: 1,697 buffers) and global route 22 (run 18: 239), 857 on the
+final database of the flow, 109 of them on scan links and 19 at SRAM pins
+(run 18: 213 and 384).
+
+7.3 Net slew
+------------
+
+``flow/pre_global_route.tcl`` sets a slew margin of 20 % for the repair after
+global route only. Run 19 repaired 10 nets there with 15 buffers, and the
+flow's final report read the worst slew 21.3 ps under the 320 ps limit at
+SS, where run 18 read 41.6 ps over it.
+
+7.4 The ECO's view of the ports
+-------------------------------
+
+The port budgets count from the register at the mean clock arrival, which
+the SDC picks when it is read. The ECO read its SDC before its SPEF, so it
+picked the register from unannotated wires. On run 18's final database with
+sign-off's SPEF read first, the same session read the worst setup at
++23.3 ps, against sign-off's +21.7 ps, where the ECO had read +34.7 ps: the
+ECO's reference register on ``in_tvalid`` to ``spare_data[25]`` was clocked
+14 ps earlier than sign-off's. ``flow/eco.tcl`` now reads the SPEF first,
+and the ECO repairs setup to 33 ps (``ECO_SETUP_MARGIN``, 15 ps before) by
+faster flavours.
+
+Run 19's ECO then read three things that the flow had left.
+
+* ``scan_in[5]`` had 4.1 ps of port-path hold with its port buffer alone on
+  the path (8.8 ps once the ECO put that buffer in RVT), against 10 ps.
+  Every other port group kept 16.3 ps or more (``out_tready``); the scan
+  inputs drive the first flop of a chain, so their hold is the routed skew
+  between the reference register and that flop. ``flow/lce_flow.sdc`` now
+  repairs the scan inputs 10 ps further below their budgets than the other
+  ports (30 ps in all).
+* The SRAM clock pins read 20 ps of hold uncertainty in the ECO, 12 ps more
+  than sign-off's 8 ps, because the flow's SDC left the pin value of the
+  database's own SDC in place when the margin was 0. It now sets 8 ps there.
+  This also explains why "SRAM hold paths up to 11 ps worse than sign-off"
+  in runs 17 and 18 (section 4): the ECO read them with the flow's margin.
+* The recovery stopped: ``out_data[55]`` fell 0.9 ps under its own slack of
+  34.7 ps with no swapped cell on its path or on the path's nets. Reports
+  of the path before and after the pass differ only in slews: a NAND2 on
+  the path read 44.3 ps at its output against 40.7 ps, since the timer
+  gives an output the worst slew of all of its cell's arcs and the driver of
+  its side input had gone to RVT. The reverts now also take the drivers of
+  the side inputs of each cell on the path, and the loads of a net driven by
+  an input port.
+
+With these changes the ECO ran through on run 19's extraction (a separate
+session of the committed ECO, 4 threads): "recover: after recovery, setup
+34.7 ps, hold 0.1 ps, SLVT cells 856", with ``scan_in[5]`` still 1.2 ps
+short of its 10 ps, which only the flow's repair can give.
+
+8 Open for release 1.1
 ======================
 
 * The leaves of the register file's gates ``hidden[8]`` to ``hidden[10]``
@@ -362,7 +462,7 @@ loads of ``place6985`` (362 ps at SS, as in run 18), and passed slack with
 * The single-command release from an empty ``build/`` has not passed: run 18
   was that command, and it failed.
 
-8 Not run or not checked
+9 Not run or not checked
 ========================
 
 * Runs 17 and 17b were made in the working build. Run 17's last ECO ran by

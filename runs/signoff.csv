@@ -2,18 +2,18 @@ name,figure,value
 lce,bench_channel_switch_cycles,3396
 lce,bench_frame_cycles,2264
 lce,bench_lanes,2
-lce,cell_area_um2,11999.3
+lce,cell_area_um2,11493.5
 lce,channel_switch_cycles_over_budget,-12
 lce,core_area_um2,32927
 lce,die_area_um2,34535.7
 lce,excepted_endpoints,348
 lce,exceptions,15
 lce,frame_cycles_over_budget,-8
-lce,hold_slack_ns,0.00302
+lce,hold_slack_ns,0.000173
 lce,max_delays_ns,1
 lce,period_ns,1
-lce,power_mw,100.552
-lce,setup_slack_ns,0.045255
+lce,power_mw,94.7238
+lce,setup_slack_ns,0.037752
 lce,synth_cells,77826
 lce,timed_endpoints,48025
-lce,wire_length_um,395794
+lce,wire_length_um,395988

@@ -227,7 +227,7 @@ corner, 3.0 ps after its port buffer was moved to RVT.
 ====================
 
 Global routing ended without overflow, and detailed routing with no
-violation after six passes. The routing-usage map (``runs/congestion.png``,
+violation after six passes. The routing-usage map (``runs/congestion_run16.png``,
 ``scripts/congestion_map.py`` on the final DEF, 5 um tiles) gives the share of
 each tile's tracks in use, in bins of 20 percent, for the busiest layer of the
 tile. No tile of any layer is above 80 percent.
@@ -241,12 +241,14 @@ tile. No tile of any layer is above 80 percent.
     congestion_M6  mean   5.9 %  p99  38.0 %  max  42.1 %  over_80    0 tiles
     congestion_M7  mean   0.0 %  p99   0.4 %  max   4.3 %  over_80    0 tiles
 
-.. image:: congestion.png
+.. image:: congestion_run16.png
 
-The layout picture is ``runs/routed.png``, with the macros in dark blue,
-flip-flops coloured by unit and other cells in grey.
+The layout picture is ``runs/routed_run16.png``, with the macros in dark blue,
+flip-flops coloured by unit and other cells in grey. Both files now hold the
+pictures of run 16 (release 1.0.1); those of this run were replaced by later
+runs.
 
-.. image:: routed.png
+.. image:: routed_run16.png
 
 8 Hold buffers
 ==============

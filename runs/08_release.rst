@@ -147,7 +147,7 @@ its four classes of model optimism (``runs/07_closure.rst``, section 8).
 4 Layout
 ========
 
-``runs/routed.png`` is the layout picture and ``runs/congestion.png`` the
+``runs/routed_run16.png`` is the layout picture and ``runs/congestion_run16.png`` the
 routing-usage map of run 13 (``make pictures``), whose database equals this
 run's. The busiest layer is M3,
 at 48.2 % in the 99th percentile of tiles and 53.1 % in the worst tile, at

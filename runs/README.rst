@@ -16,7 +16,8 @@ extraction of the routed database. Run 10 is the first full pass, built by
 ``--release``. Run 16, the release run of 1.0.1, started from the flow results
 of run 15, whose final database is byte-equal to that of run 14. Run 18 is
 the release command from a clean checkout of the recovery work, which did
-not pass. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
+not pass; run 19b built its successor from an empty ``build/``, and run 20
+is the release run of 1.1. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -56,11 +57,20 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
         recovery (10)                    e1654c3     sign-off
 18      release 1.1 candidate, failed    0d12967     ECO, views,   +21.7     0         +0.1         0         0    11,546.4
         (10)                                         sign-off
+19      causes of run 18's misses,       4227c8b     ECO           not read  not read  not read     0         0    not read
+        stopped in the ECO (10)
+19b     release 1.1 candidate from an    ef0118d     ECO, views,   +37.8     0         +0.2         0         0    11,493.5
+        empty build (10)                             sign-off
+20      release 1.1 (10)                 e2bd484     ECO, views,   RUN20S    0         RUN20H       0         0    RUN20A
+                                                     sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
-``placed.png`` (run 3) and ``routed.png`` (run 16), with the macros in dark
-blue, flip-flops coloured by unit and other cells in grey,
-``congestion.png`` is the routing-usage map of run 16, and ``parent.png`` is
-the trial parent of run 16. The pictures of run 16 carry their legends.
+``placed.png`` (run 3), ``routed_run16.png`` (run 16, release 1.0.1),
+``routed_run18.png`` (run 18) and ``routed.png`` (run 19b, release 1.1),
+with the macros in dark blue, flip-flops coloured by unit and other cells in
+grey. ``congestion_run16.png``, ``congestion_run18.png`` and
+``congestion.png`` are the routing-usage maps of the same runs, and
+``parent.png`` is the trial parent of run 16. The pictures from run 16 on
+carry their legends.

@@ -23,10 +23,11 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 14, the release run of
-1.0, those of the views from run 16, the release run of 1.0.1, and each
-table names the run that gave them. The final database of run 16 is
-byte-equal to that of run 14. The SRAM macros have
+Figures of the implementation are taken from run 19b, whose stage results
+run 20, the release run of 1.1, rebuilt from the same inputs, and each
+table names the run that gave them. The outline, the macro places and the
+LEF abstract of release 1.1 are those of release 1.0.1 (run 14): its
+``views/lce.lef`` is byte-equal to 1.0.1's. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
 power and the IR drop.
@@ -110,22 +111,20 @@ block's registers. Because the block's own insertion delay is limited to
 difference ahead of the ``clk`` pin.
 
 The following table gives the insertion delay and the mean arrival at each
-corner for which run 14 has a figure.
+corner for which run 19b has a figure.
 
 =============================================  =================  =========  =================
-Figure, run 14                                 SS                 TT         FF
+Figure, run 19b                                SS                 TT         FF
 =============================================  =================  =========  =================
-Worst insertion, every register and SRAM       309.0 ps           no figure  201.4 ps
+Worst insertion, every register and SRAM       310.4 ps           no figure  198.7 ps
 clock pin of both clocks
-Mean insertion, the same pins                  279.8 ps           no figure  180.0 ps
-Mean arrival of ``clk`` at its registers       260.9 ps           199.4 ps   168.1 ps
-Mean arrival of ``cfg_clk`` at its registers   111.5 ps           79.9 ps    63.4 ps
-Largest offset of a ``clk`` port register      20.1 ps            16.9 ps    15.5 ps
+Mean insertion, the same pins                  280.5 ps           no figure  178.1 ps
+Mean arrival of ``clk`` at its registers       261.7 ps           199.1 ps   166.6 ps
+Mean arrival of ``cfg_clk`` at its registers   112.8 ps           79.8 ps    62.3 ps
+Largest offset of a ``clk`` port register      18.2 ps            16.0 ps    15.1 ps
 from that mean (limit 50 ps)
-Liberty clock-tree path of ``clk``             199.1 to 251.0 ps  no model   138.8 to 172.5 ps
-(run 16)
-Liberty clock-tree path of ``cfg_clk``         61.1 to 87.4 ps    no model   42.1 to 58.5 ps
-(run 16)
+Liberty clock-tree path of ``clk``             200.6 to 251.3 ps  no model   137.7 to 170.6 ps
+Liberty clock-tree path of ``cfg_clk``         62.2 to 88.8 ps    no model   41.2 to 57.0 ps
 =============================================  =================  =========  =================
 
 The insertion rows come from the project's insertion check, which runs at SS
@@ -267,31 +266,34 @@ The block keeps at least 10 ps of hold slack at FF, in both modes, on every
 path from an input port and on every path to an output port, the two resets
 aside. A parent's flat timing reads the hold of a port path a few picoseconds
 worse than the block alone, and this margin covers the difference. The worst
-port-path hold at FF in run 14, for each group of ports, is given in the
+port-path hold at FF in run 19b, for each group of ports, is given in the
 following table. The figures are timed by ``scripts/check_port_hold.sh`` with
 sign-off's extraction and its resolved constraints, and they are equal in
 ``func`` and ``shift``.
 
-=========  ===================  ==================================================
-Ports      Worst hold, run 14   Path
-=========  ===================  ==================================================
-``in_*``   +29.0 ps             from ``in_tvalid``
-``x2_*``   +29.8 ps             from ``x2_tdata[33]``
-``out_*``  +30.3 ps             from ``out_tready``
-``cfg_*``  +30.3 ps             from ``cfg_addr[7]``
-scan       +21.7 ps             from ``scan_in[5]`` to the first flop of chain 5
-=========  ===================  ==================================================
+=========  ====================  ==================================================
+Ports      Worst hold, run 19b   Path
+=========  ====================  ==================================================
+``in_*``   +20.1 ps              from ``in_tvalid``
+``x2_*``   +28.3 ps              from ``x2_tvalid``
+``out_*``  +15.6 ps              from ``out_tready``
+``cfg_*``  +22.9 ps              from ``cfg_addr[5]``
+scan       +20.6 ps              from ``scan_in[5]`` to the first flop of chain 5
+=========  ====================  ==================================================
 
-The flow repairs these paths against minimum external delays 15 ps below the
-budgets of section 4.1, so that the 10 ps outlast the step from placement
-estimates to extracted wires.
+The flow repairs these paths against minimum external delays 20 ps below the
+budgets of section 4.1, and the scan inputs 30 ps below, so that the 10 ps
+outlast the step from placement estimates to extracted wires. Release 1.0.1
+read +21.7 ps at worst (run 14); release 1.1 repairs register paths to the
+specification's 8 ps uncertainty alone, and its port paths keep the 10 ps.
 
 5 Scan
 ======
 
 There are nine chains, eight on ``clk`` and one on ``cfg_clk``, so no chain
 crosses a clock and no lock-up latch is needed. The chains are stitched after
-placement. ``scan_out`` is constant 0 in the RTL and in the synthesized
+placement and stitched again by clock leaf once the tree is built, on the
+same pins and with the same lengths. ``scan_out`` is constant 0 in the RTL and in the synthesized
 netlist, and is driven by the chains in the final netlist. Synchronizer first
 stages and reset synchronizers are on no chain. The test ports act in each
 mode as given in the following table.
@@ -311,12 +313,12 @@ The SRAMs are not tested through the chains, because their enables are forced
 off in ``shift``. The block is timed in ``func`` and ``shift`` only, so capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 has no timing of its own.
 
-The chains of run 14 are listed in the following table. Each scan flop drives
+The chains of run 19b are listed in the following table. Each scan flop drives
 the chain from its QN output, so a chain of odd length delivers every bit
 inverted at its ``scan_out``.
 
 =====  ===========  ===============  ================  =============  ===============
-Chain  Clock        Input            Output            Flops, run 14  Bit at output
+Chain  Clock        Input            Output            Flops, run 19b  Bit at output
 =====  ===========  ===============  ================  =============  ===============
 0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,421          inverted
 1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,421          inverted
@@ -341,12 +343,15 @@ a simulation without cell delays, so glitch power is left out. The result is
 given in the following table.
 
 =================================================  ========
-Figure                                             Run 14
+Figure                                             Run 19b
 =================================================  ========
-Total power at TT                                  100.5 mW
+Total power at TT                                  94.7 mW
 SRAMs, in the sign-off power figure                58.5 mW
-Supply current at 0.70 V, from the total           144 mA
+Supply current at 0.70 V, from the total           135 mA
 =================================================  ========
+
+Release 1.0.1 drew 100.5 mW (run 14). The split by group and unit is in the
+power breakdowns of the run records.
 
 6.2 IR drop
 -----------
@@ -359,7 +364,7 @@ cells with the parent's drop included, the parent's grid is left the share in
 the last column of the following table.
 
 =======  ===========================  ======  =========================
-Rail     Block's own drop, run 14     Limit   Left to the parent's grid
+Rail     Block's own drop, run 19b    Limit   Left to the parent's grid
 =======  ===========================  ======  =========================
 ``VDD``  1.46 %                       2 %     0.54 % (3.8 mV)
 ``VSS``  1.42 %                       2 %     0.58 % (4.1 mV)
@@ -508,55 +513,56 @@ cells, and compares the worst slack of each group of ports with the flat
 block's at the same corner and mode. The model's slack must be at most 2 ps
 above the flat block's and at most 10 ps below it. The following table gives
 the flat slack and the difference, model minus flat, for all 80 pairs of run
-16, in ps.
+19b, in ps.
 
 ======  ================  =====  ==========  ==========  ===========  ==========
 Corner  Ports             Check  Flat, func  Difference  Flat, shift  Difference
 ======  ================  =====  ==========  ==========  ===========  ==========
-SS      ``in`` inputs     setup  51.4        -0.7        6,494.8      -0.7
-SS      ``in`` inputs     hold   83.4        -1.7        92.9         -1.7
-SS      ``in`` outputs    setup  229.9       -0.7        6,769.3      -1.6
-SS      ``in`` outputs    hold   165.8       -1.2        156.4        -1.2
-SS      ``x2`` inputs     setup  99.4        -0.4        6,492.8      -0.4
-SS      ``x2`` inputs     hold   92.9        -1.7        102.3        -1.7
-SS      ``x2`` outputs    setup  249.2       -0.9        6,780.3      -1.6
-SS      ``x2`` outputs    hold   157.6       -1.2        148.1        -1.2
-SS      ``out`` inputs    setup  39.3        -0.7        6,532.7      -0.7
-SS      ``out`` inputs    hold   88.9        -1.6        98.4         -1.6
-SS      ``out`` outputs   setup  118.0       -1.6        6,758.9      -1.6
-SS      ``out`` outputs   hold   112.5       -1.2        103.0        -1.2
-SS      ``cfg`` inputs    setup  1,690.3     -0.5        6,690.3      -0.5
-SS      ``cfg`` inputs    hold   82.3        -1.7        82.3         -1.7
-SS      ``cfg`` outputs   setup  1,653.3     -1.6        6,673.2      -1.6
-SS      ``cfg`` outputs   hold   103.1       -1.2        103.1        -1.2
-SS      ``scan`` inputs   setup  195.3       -0.8        6,688.8      -0.8
-SS      ``scan`` inputs   hold   54.7        -1.6        64.2         -1.6
-SS      ``scan`` outputs  setup  181.7       -1.6        6,619.2      -1.6
-SS      ``scan`` outputs  hold   119.6       -1.2        110.2        -1.2
-FF      ``in`` inputs     setup  246.0       -1.6        6,692.3      -1.6
-FF      ``in`` inputs     hold   33.5        -1.7        39.5         -1.7
-FF      ``in`` outputs    setup  362.7       -1.5        6,872.3      -1.7
-FF      ``in`` outputs    hold   81.0        -1.8        75.0         -1.8
-FF      ``x2`` inputs     setup  280.8       -1.6        6,677.1      -1.6
-FF      ``x2`` inputs     hold   34.3        -1.7        40.3         -1.7
-FF      ``x2`` outputs    setup  398.0       -1.5        6,878.5      -1.7
-FF      ``x2`` outputs    hold   74.4        -1.8        68.4         -1.8
-FF      ``out`` inputs    setup  209.1       -1.6        6,705.4      -1.6
-FF      ``out`` inputs    hold   34.8        -1.7        40.8         -1.7
-FF      ``out`` outputs   setup  292.7       -1.7        6,862.7      -1.7
-FF      ``out`` outputs   hold   56.3        -1.8        50.3         -1.8
-FF      ``cfg`` inputs    setup  1,788.2     -1.6        6,788.2      -1.6
-FF      ``cfg`` inputs    hold   30.7        -1.7        30.7         -1.7
-FF      ``cfg`` outputs   setup  1,768.1     -1.7        6,776.0      -1.7
-FF      ``cfg`` outputs   hold   49.8        -1.8        49.8         -1.8
-FF      ``scan`` inputs   setup  305.1       -1.6        6,774.0      -1.6
-FF      ``scan`` inputs   hold   26.3        -1.7        32.3         -1.7
-FF      ``scan`` outputs  setup  318.0       -1.7        6,740.1      -1.7
-FF      ``scan`` outputs  hold   55.8        -1.8        49.8         -1.8
+SS      ``in`` inputs     setup  30.1        -0.7        6,482.7      -0.7
+SS      ``in`` inputs     hold   86.0        -1.6        86.8         -1.6
+SS      ``in`` outputs    setup  185.3       -0.1        6,736.2      -1.6
+SS      ``in`` outputs    hold   184.5       -1.2        183.7        -1.2
+SS      ``x2`` inputs     setup  51.5        -0.4        6,454.1      -0.4
+SS      ``x2`` inputs     hold   102.1       -1.8        103.0        -1.8
+SS      ``x2`` outputs    setup  190.3       -0.2        6,763.5      -1.6
+SS      ``x2`` outputs    hold   162.7       -1.2        161.9        -1.2
+SS      ``out`` inputs    setup  30.4        -0.7        6,532.9      -0.7
+SS      ``out`` inputs    hold   75.2        -1.5        76.1         -1.5
+SS      ``out`` outputs   setup  62.9        -1.5        6,703.9      -1.6
+SS      ``out`` outputs   hold   117.5       -1.2        116.6        -1.2
+SS      ``cfg`` inputs    setup  1,615.6     -0.4        6,615.6      -0.4
+SS      ``cfg`` inputs    hold   65.5        -1.8        65.5         -1.8
+SS      ``cfg`` outputs   setup  1,620.1     -1.5        6,648.2      -1.6
+SS      ``cfg`` outputs   hold   114.3       -1.2        114.3        -1.2
+SS      ``scan`` inputs   setup  107.2       -0.4        6,609.7      -0.4
+SS      ``scan`` inputs   hold   71.5        -1.7        72.3         -1.7
+SS      ``scan`` outputs  setup  203.0       -1.6        6,575.8      -1.6
+SS      ``scan`` outputs  hold   148.5       -1.2        147.7        -1.2
+FF      ``in`` inputs     setup  264.9       -1.7        6,699.7      -1.7
+FF      ``in`` inputs     hold   16.8        -1.6        30.0         -1.6
+FF      ``in`` outputs    setup  321.5       -1.3        6,858.0      -1.7
+FF      ``in`` outputs    hold   100.3       -1.8        87.1         -1.8
+FF      ``x2`` inputs     setup  317.2       -1.6        6,702.0      -1.6
+FF      ``x2`` inputs     hold   25.1        -1.7        38.2         -1.7
+FF      ``x2`` outputs    setup  365.6       -1.3        6,873.3      -1.7
+FF      ``x2`` outputs    hold   85.8        -1.8        72.6         -1.8
+FF      ``out`` inputs    setup  208.6       -1.6        6,693.4      -1.6
+FF      ``out`` inputs    hold   12.4        -1.7        25.6         -1.7
+FF      ``out`` outputs   setup  255.6       -1.7        6,841.1      -1.7
+FF      ``out`` outputs   hold   65.2        -1.8        52.0         -1.8
+FF      ``cfg`` inputs    setup  1,757.2     -1.5        6,757.2      -1.5
+FF      ``cfg`` inputs    hold   22.7        -1.7        22.7         -1.7
+FF      ``cfg`` outputs   setup  1,753.2     -1.7        6,765.9      -1.7
+FF      ``cfg`` outputs   hold   54.3        -1.8        54.3         -1.8
+FF      ``scan`` inputs   setup  309.2       -1.5        6,769.1      -1.6
+FF      ``scan`` inputs   hold   17.4        -1.7        30.6         -1.7
+FF      ``scan`` outputs  setup  321.9       -1.7        6,722.3      -1.7
+FF      ``scan`` outputs  hold   81.4        -1.8        68.2         -1.8
 ======  ================  =====  ==========  ==========  ===========  ==========
 
-No pair reads optimistic. Without the guard band the differences were
-+0.2 ps to +1.6 ps on the same database.
+No pair reads optimistic: the differences lie from -1.8 ps to -0.1 ps. On
+the database of run 16 (release 1.0.1) they lay from -1.8 ps to -0.4 ps,
+and from +0.2 ps to +1.6 ps without the guard band.
 
 8.4 Supply connection
 ---------------------

@@ -536,10 +536,18 @@ which the checkout still held. Every project script passed:
     check_port_hold: PASS shift every group holds at least 10 ps, 367 ports timed, 2 held
 
 The views check compared the 80 pairs of run 19b's own models, with the
-model 0.2 to 1.8 ps below the flat block. The trial parent of run 19b was
+model 0.1 to 1.8 ps below the flat block. The trial parent of run 19b was
 built from the views of release 1.0.1, which ``views/`` still held; the
 trial parent on run 19b's views is that of run 20. The power breakdown is
 ``runs/10_power_run19b.rst``.
+
+The tests of three project checks were run afterwards on run 19b's build,
+outside ``make signoff``, and passed: the views check's test
+(``tests/checks/check_views_test.sh``, 16 of 16), the power breakdown's
+(``make test-power-breakdown``, 9 of 9) and the recovery step's
+(``tests/checks/eco_recover_test.sh``, 2 of 2, "recover: after recovery,
+setup 37.8 ps, hold 0.2 ps, SLVT cells 833" as in the flow, and refused
+without its reverts).
 
 8.3 Views and record
 --------------------

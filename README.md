@@ -9,89 +9,90 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 16, a database byte-equal to the release run 14), flops coloured by unit as its legend gives](runs/routed.png)
+![Routed lce (run 19b, release 1.1), flops coloured by unit as its legend gives](runs/routed.png)
 
-The block is **signed off and released as 1.0**: run 14, `make signoff`
-from a clean checkout of 68b9f0e with the sign-off command under
-`--release`, gives SIGNOFF PASS with every check of the `signoff` command
-passing, the committed views equal to the rebuilt ones and the figures within
-2 % of `runs/signoff.csv`, and all of the project's own scripts pass
-(`runs/08_release.rst`). The outline is the frozen one, and every port path
-keeps at least 10 ps of hold at FF (`runs/07_closure.rst`).
+The block is **signed off and released as 1.1**: run 20, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of e2bd484 with an empty
+`build/`, gives SIGNOFF PASS with every check of the `signoff` command
+passing, the committed views equal to the rebuilt ones and the figures
+within 2 % of `runs/signoff.csv`, and all of the project's own scripts
+pass (`runs/10_recovery.rst`, section 10). RUN20README
 
-Release 1.0.1 changes only the hand-off views, which a parent can now use
-as delivered: early and late Liberty models for each mode and corner within
-2 ps of the flat block's port timing, a LEF abstract whose pins and supply
-straps a parent can reach, and a trial parent built from those views alone
-(`make parent`). The layout, RTL, final database and sign-off figures are
-those of release 1.0.
-
-Release 1.1, which recovers area and power at the same outline, pins and
-RTL, is **not signed off**. The flow of this commit builds its candidate:
-in run 18, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with
-an empty `build/`, power falls from 100.55 mW to 94.80 mW and the hold
-buffers from 6,416 to 1,936, but sign-off fails the clock-pin slew of one
-register-file leaf and the slew of one data net, and setup at SS reads
-+21.7 ps against the +30 ps target (`runs/10_recovery.rst`). Those items,
-and the views and figures that still belong to release 1.0.1, are listed in
-`signoff/pending`.
+Release 1.1 keeps the function, the outline, the macro places and
+orientations, the pins and the RTL of release 1.0.1 (the LEF abstract is
+byte-equal to 1.0.1's), and recovers area and power: 94.72 mW at TT on the
+workload against 100.55 mW, 860 hold buffers against 6,416, and 78,255
+placed cells against 83,867, with +37.8 ps of setup at SS and every port
+path at least 15.6 ps of hold at FF.
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
 Specification, section 8, which also gives the frozen outline).
 
-## Release 1.1, work in progress
+## Release 1.1
 
-The recovery work of commits e226976 to 0d12967 changes the flow from the
-clock tree on, and the flow's hold margins, which placement also reads.
-What changed:
+Release 1.1 is commit e2bd484; later commits change only the run records
+and the documents. Its flow changes from the clock tree on, and the flow's
+hold margins, which placement also reads. What changed:
 
 - The scan chains are stitched again by clock leaf once the tree is built
-  (`flow/scan_restitch.tcl`), which cut the links between leaves from 5,452
-  to 994.
-- Hold is repaired to the SDC's 8 ps uncertainty on register paths, with
-  20 ps below the budgets on port paths and 12 ps of extra uncertainty on
-  SRAM pins (`flow/lce_flow.sdc`), in place of 15 ps on every endpoint.
-- The tree's leaf buffers are sized to their flops in LVT (BUFx4f to
-  BUFx16f, 25 ps of estimated slew at SS), and the branches keep BUFx16f
-  SLVT.
+  (`flow/scan_restitch.tcl`): on the same nine pin pairs and with the same
+  lengths, the links between leaves fell from 5,452 to 994.
+- Hold is repaired to the specification's 8 ps uncertainty on register
+  paths, scan links among them, with no extra margin. Port paths are
+  repaired 20 ps below their sign-off budgets (30 ps for the scan inputs),
+  so that the 10 ps promised to a parent outlast extraction, and SRAM
+  input pins with 12 ps of extra uncertainty, because their paths lost up
+  to 10.6 ps from estimates to extraction in release 1.0
+  (`flow/lce_flow.sdc`). The hold repair after the tree may use the
+  platform's delay cells.
+- The tree's 999 leaf buffers are sized to their flops in LVT (BUFx4f to
+  BUFx16f, 25 ps of estimated slew at SS), a leaf buffer that the builder
+  leaves more than 20 um from its flops is moved onto them, and the 144
+  branches keep BUFx16f SLVT (`flow/post_cts.tcl`).
+- Slew is repaired 20 % under its limit at global route.
 - The swap-only ECO mends hold misses by slower flavours and then moves
-  every cell with ample setup slack one flavour slower
-  (`flow/eco_recover.tcl`).
-- `make power-breakdown` splits the sign-off power by group, unit, clock
-  gate and flavour, and `make signoff` runs it.
+  every cell with ample setup slack one flavour slower, leaving every path
+  under 35 ps of setup in the flow's timing as it is (`flow/eco_recover.tcl`,
+  tested by `tests/checks/eco_recover_test.sh`). It reads sign-off's SPEF
+  before the SDC, so that its port budgets count from sign-off's register.
+- `make power-breakdown` splits sign-off's power by group, unit, clock gate
+  and flavour (`runs/10_power_1_0_1.rst`, `runs/10_power_run19b.rst`), and
+  `make signoff` runs it and the hold-buffer targets.
 
-The figures of run 18 against release 1.0.1 are given in the following
-table (`runs/10_recovery.rst`, section 5).
+The figures of release 1.1 against release 1.0.1 are given in the following
+table (`runs/10_recovery.rst`, section 9, run 19b, whose results run 20
+rebuilt).
 
-| Figure | Release 1.0.1 | Run 18 | Target |
+| Figure | Release 1.0.1 | Release 1.1 | Target of 1.1 |
 |---|---|---|---|
-| `power_mw` at TT, workload | 100.55 mW | 94.80 mW | 98.4 mW |
-| logic power (less the SRAMs) | 42.01 mW | 36.26 mW | 39.9 mW |
-| clock tree power | 14.87 mW | 9.69 mW | none |
-| hold buffers, in all and on scan links | 6,416 and 4,511 | 1,936 and 213 | 1,900 and 500 |
-| placed cells without taps | 83,867 | 79,316 | 79,387 |
-| setup at SS, `func` | +45.4 ps | +21.7 ps | +30 ps |
-| hold at FF | +4.4 ps | +0.1 ps | 0 ps |
-| port-path hold at FF | +21.7 ps | +9.74 ps (`scan_in[5]`) | 10 ps |
-| insertion at SS | 309.0 ps | 316.0 ps | 350 ps |
-| clock-pin slew at TT | 50.3 ps | 64.2 ps | 60 ps |
-| SLVT share | 6.05 % | 1.03 % | not above 1.0.1 |
-| IR drop, VDD | 1.46 % | 1.46 % | 2 % |
+| `power_mw` at TT, workload | 100.55 mW | 94.72 mW | at most 98.4 mW |
+| logic power (less the SRAMs' 58.54 mW) | 42.01 mW | 36.18 mW (-13.9 %) | 5 % below 1.0.1 |
+| clock tree power | 14.87 mW | 9.67 mW | none |
+| leakage at TT, standard cells | 0.151 mW | 0.061 mW | none |
+| hold buffers, in all and on scan links | 6,416 and 4,511 | 860 and 112 | 1,900 and 500 |
+| placed cells | 83,867 | 78,255 | fewer than 78,311 |
+| setup at SS, `func` | +45.4 ps | +37.8 ps | +30 ps |
+| hold at FF | +4.4 ps | +0.2 ps | 0 ps |
+| port-path hold at FF, both modes | +21.7 ps | +15.6 ps (`out_tready`) | 10 ps |
+| insertion at SS | 309.0 ps | 310.4 ps | 350 ps |
+| port skew at SS | 20.1 ps | 18.2 ps | 50 ps |
+| clock-pin slew at TT | 50.3 ps | 40.8 ps | 60 ps |
+| SLVT share | 6.05 % | 1.06 % | not above 1.0.1 |
+| IR drop, VDD and VSS | 1.46 %, 1.42 % | 1.46 %, 1.42 % | 2 % |
+| transpose-network median | 1.007 | 1.007 | 1.25 |
+| frame and channel-switch cycles | 2,264 and 3,396 | 2,264 and 3,396 | unchanged |
+| LEF PIN sections, outline, macros | release 1.0.1 | byte-equal LEF | unchanged |
 
-Still open for 1.1: three register-file leaves, whose buffer stands west
-of the spectrum SRAM beside one flop while the rest of their flops lie east
-of it, so each leaf net runs around the macro; a net of 108 loads that
-routing leaves at 372 ps of slew; a recovery floor that the flow's own
-timing does not hold at sign-off; 36 hold buffers over the target and
-0.26 ps on `scan_in[5]`; and registers behind new clock gates, which the
-breakdown offers (2,250 ungated flops that toggle in under 10 % of their
-cycles, 2.58 mW of clock pins) but which need an RTL change.
+Still open after 1.1: registers behind new clock gates, which the breakdown
+offers (2,250 ungated flops that toggle in under 10 % of their cycles,
+2.58 mW of clock pins at most) but which need an RTL change; and hold inside
+the block at +0.2 ps at FF, which leaves a parent that times the block flat
+no margin on register paths (see Open work below).
 
 Release 1.0.1 is rebuilt from its own commit: on a clean checkout of
 dbd2d3b with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release`.
-Its flow does not depend on any later file, and `views/` and
-`runs/signoff.csv` of this commit are still those of 1.0.1.
+Its flow depends on no later file. RUN101
 
 ## Release 1.0.1
 
@@ -145,29 +146,30 @@ with its figure.
 ## Targets and results
 
 The targets are those of the specification (`signoff/lce.limits.toml` and
-`doc/specification.rst`). Every result comes from run 14, the release run
-(`runs/08_release.rst`); runs 11 and 13 (`runs/07_closure.rst`), built from
-the same flow files, gave the same figures.
+`doc/specification.rst`), and the power target is the project's own for
+release 1.1 (a goal in `signoff/lce.toml`). Every result comes from run
+19b (`runs/10_recovery.rst`, sections 8 and 9), whose stage results run 20,
+the release run, rebuilt from the same inputs.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +45.4 ps setup at SS in `func` (+759.8 ps in `shift`), TNS 0 |
-| Hold, 8 ps uncertainty | 0 ps at every corner | +4.4 ps at FF, +17.8 ps at TT, +35.9 ps at SS, in both modes |
-| Port-path hold at FF, resets aside | 10 ps (integration notes) | +21.7 ps (`scan_in[5]`), every other group +29.0 ps or more |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +37.8 ps setup at SS in `func` (+752.2 ps in `shift`), TNS 0 |
+| Hold, 8 ps uncertainty | 0 ps at every corner | +0.2 ps at FF, +8.0 ps at TT, +17.2 ps at SS, in both modes |
+| Port-path hold at FF, resets aside | 10 ps (integration notes) | +15.6 ps (`out_tready`), scan inputs +20.6 ps, every other group +20.1 ps or more |
 | Configuration clock, 120 ps uncertainty | 250 MHz | met |
 | Crossings and resets bounded | 1.0 ns max delay | crossings 7 of 7; constrained, sdc and exceptions pass |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 (bench `test=workload`) |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 |
 | Outline (`die_area_um2`) | at most 34,536 um2 | 34,535.7 um2: die 219.024 x 157.680 um, core 214.704 x 153.360 um |
-| SLVT share | at most 35% of cells | 6.05% |
-| Insertion delay | at most 350 ps | 309.0 ps worst and 279.8 ps mean at SS, 201.4 ps at FF (extracted) |
-| Port skew at the stream ports | 50 ps (5% of the period) | 20.1 ps at SS |
-| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 50.3 ps |
+| SLVT share | at most 35% of cells | 1.06% |
+| Insertion delay | at most 350 ps | 310.4 ps worst and 280.5 ps mean at SS, 198.7 ps at FF (extracted) |
+| Port skew at the stream ports | 50 ps (5% of the period) | 18.2 ps at SS |
+| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 40.8 ps |
 | Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS |
-| Power at TT, workload run | no limit | 100.5 mW (SRAMs 58.5 mW) |
+| Power at TT, workload run | 98.4 mW (release 1.1 goal) | 94.72 mW (SRAMs 58.54 mW) |
 | Transpose-network routed length | median at most 1.25 x Steiner | 1.007 |
 | Scan | 9 chains, shift through each | all 9 pass on the final netlist |
-| Size | about 52,000 placed cells | 83,867 placed cells without taps (`runs/01_sizing.rst`) |
+| Size | about 52,000 placed cells | 78,255 placed cells (`runs/01_sizing.rst`) |
 
 ## Layout of the repository
 
@@ -197,12 +199,15 @@ a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
 the four-state reset check. It took 17 minutes from an empty `build/` and
-an empty home folder at 68b9f0e.
+an empty home folder at 68b9f0e, and 41 minutes at ef0118d on a machine
+that ran a full flow beside it.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and
-`make eco` repairs the last setup misses on it by threshold-voltage swaps
-(`flow/eco_start.tcl`, `flow/eco.tcl`) and writes the final database, netlist,
+`make eco` repairs the last setup and hold misses on it by
+threshold-voltage swaps and then moves cells with ample setup slack to a
+slower flavour (`flow/eco_start.tcl`, `flow/eco.tcl`,
+`flow/eco_recover.tcl`), and writes the final database, netlist,
 SPEF and GDS to `build/flow/results/lce_eco/`. `make eco ECO_ROUTE=1` is the
 routed form, which also adds and resizes cells and routes every signal net
 again (`ECO_REROUTE=changed` routes only the changed nets), into
@@ -216,8 +221,9 @@ builds all of that from a clean checkout and runs the sign-off command with
 every group in both modes, which also compares `views/` with the rebuilt
 views, then the project's own scripts: SLVT share, scan chains, scan shift
 simulation, insertion delay, transpose-network length, the floorplan check,
-the views check, the trial parent, the four-state reset check, hold buffers
-and the port-path hold check. The release run is `make signoff SIGNOFF_FLAGS=--release`, and
+the views check, the trial parent, the power breakdown, the four-state
+reset check, the hold-buffer count against the targets of release 1.1 and
+the port-path hold check. The release run is `make signoff SIGNOFF_FLAGS=--release`, and
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` again after a change that
 moves the main figures. `make pictures` writes the layout picture and the
 routing-usage map, each with its legend. The tests of the views check and of
@@ -225,12 +231,14 @@ the trial parent's checks run on a built database, outside `make signoff`:
 `tests/checks/check_views_test.sh build/views build/flow/results/lce_eco`
 (16 cases, among them a model with an output-hold arc 5 ps optimistic and
 one with a setup arc 15 ps pessimistic) and `make test-parent-checks`
-(16 cases). Both passed on the views of 7743a3c. `make power-breakdown`
+(16 cases). Both passed on the views of 7743a3c, and the views check's
+test passed again, 16 of 16, on the views of run 19b. `make power-breakdown`
 writes `build/checks/power_breakdown.rst` from the last full sign-off, and
 its test is `make test-power-breakdown` (9 cases, passed on release
-1.0.1). The ECO's recovery step is tested by
+1.0.1 and, 9 of 9, on run 19b). The ECO's recovery step is tested by
 `tests/checks/eco_recover_test.sh build/flow/results/lce_eco` (2 cases,
-passed on run 18's database). Each stage reruns only when the content of
+passed on run 18's database, on run 19's extraction and on run 19b's
+final database). Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
@@ -271,13 +279,23 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 - The trial parent's M9 joins over the block were checked by the router and
   `check_power_grid` only; no merged GDS of parent and block has been
   through DRC.
-- In release 1.0.1 hold buffers are 6,416, 70 % of them on scan links. The
-  flow of this commit stitches the chains by clock leaf and leaves 1,936
-  (213 on scan links) in run 18, 36 over its target of 1,900.
-- The swap-only ECO judges its recovery floor on the flow's own extraction,
-  which read setup 13 ps better than sign-off in run 18 and 3.5 ps worse in
-  run 17, and SRAM hold paths up to 11 ps worse than sign-off.
-- The block is about 1.7 times the planned cell count (`runs/01_sizing.rst`).
+- Hold inside the block is +0.2 ps at FF, since register paths are
+  repaired to the specification's 8 ps uncertainty with no extra margin. A
+  parent that times the block flat, rather than through its views, reads
+  such paths a few picoseconds worse than the block alone and finds no
+  margin there. Port paths keep at least 15.6 ps.
+- No register was put behind a new clock gate. The power breakdown gives
+  2,250 ungated flops that toggle in fewer than 10 % of their cycles, whose
+  clock pins draw 2.58 mW at most, and the output unit's gates pass every
+  clock edge of the workload. Gating them is an RTL change.
+- The swap-only ECO judges its recovery floor on the flow's own timing of
+  sign-off's extraction. In run 19b it read +37.8 ps after recovery, as
+  sign-off did; in run 18, with its SDC read before the SPEF, the two
+  differed by 13 ps. One run shows the agreement.
+- 13 leaf buffers drive flops above 25 ps of estimated slew at SS at their
+  strongest size; sign-off reads the clock-pin slew at 40.8 ps at TT.
+- The block is about 1.5 times the planned cell count (78,255 placed cells
+  against about 52,000; `runs/01_sizing.rst`).
 - Generated decaying filters with small taps reach only about 37 to 44 dB
   of signal-to-noise ratio against the floating-point convolution, because
   the filter transform's first pass does not normalize the taps. The

@@ -587,22 +587,22 @@ fail on ``u_lce/VDD``.
 register-port bit in both directions, and the clocks, resets and test ports
 as parent ports. OpenROAD places it, builds its clock tree, routes it through
 detailed routing and checks the supply. Its timing from the models is given
-in the following table, worst slack in ps from run 16. Setup is at SS and
+in the following table, worst slack in ps from run 20. Setup is at SS and
 hold at FF.
 
 ================  ==========  =========  ===========  ==========  ================  ===============
 Ports             func setup  func hold  shift setup  shift hold  Flat, func setup  Flat, func hold
 ================  ==========  =========  ===========  ==========  ================  ===============
-``in`` inputs     420.7       44.2       9,420.7      44.2        51.4              33.5
-``in`` outputs    617.4       78.5       9,699.4      78.5        229.9             81.0
-``x2`` inputs     358.4       72.3       9,358.4      72.3        99.4              34.3
-``x2`` outputs    651.2       34.3       9,775.1      34.3        249.2             74.4
-``out`` inputs    395.2       76.6       9,395.2      76.6        39.3              34.8
-``out`` outputs   620.7       31.3       9,747.5      31.3        118.0             56.3
-``cfg`` inputs    3,606.5     33.6       9,606.5      33.6        1,690.3           30.7
-``cfg`` outputs   3,590.5     32.5       9,610.5      32.5        1,653.3           49.8
-``scan`` inputs   155.1       6.5        6,655.1      6.5         195.3             26.3
-``scan`` outputs  190.2       72.6       6,588.0      72.6        181.7             55.8
+``in`` inputs     411.7       36.5       9,411.7      36.5        30.1              16.8
+``in`` outputs    601.5       74.1       9,703.5      74.1        185.3             100.3
+``x2`` inputs     317.9       72.3       9,317.9      72.3        51.5              25.1
+``x2`` outputs    582.4       39.1       9,756.7      39.1        190.3             85.8
+``out`` inputs    384.6       61.6       9,384.6      61.6        30.4              12.4
+``out`` outputs   553.9       32.1       9,697.4      32.1        62.9              65.2
+``cfg`` inputs    3,554.7     26.9       9,554.7      26.9        1,615.6           22.7
+``cfg`` outputs   3,554.9     32.9       9,582.9      32.9        1,620.1           54.3
+``scan`` inputs   70.7        6.3        6,570.7      6.3         107.2             17.4
+``scan`` outputs  206.0       89.4       6,541.7      89.4        203.0             81.4
 ================  ==========  =========  ===========  ==========  ================  ===============
 
 The pins of the table are the block's, so an input row times a path from a
@@ -610,12 +610,13 @@ parent flop into the block and an output row a path from the block to a
 parent flop. The last two columns give the flat block's slack for the same
 group under its own budgets (section 8.3), which assume a parent whose port
 registers are clocked at the block's reference arrival. The trial parent
-clocks its flops about 33 ps after that at SS, and its ``scan_in`` pins come
+clocks its flops about 32.5 ps after that at SS, and its ``scan_in`` pins come
 straight from parent ports, budgeted as in section 4.1 against the parent
-flops' mean arrival, which leaves 6.5 ps of hold at FF there. The detailed router ended with 0 violations
+flops' mean arrival, which leaves 6.3 ps of hold at FF there. The detailed router ended with 0 violations
 after 4 passes, ``check_power_grid`` found ``VDD`` and ``VSS`` connected
-with the block's pins included, and the flow took 7 minutes at 4
-threads. The layout picture is ``runs/parent.png``.
+with the block's pins included, and the flow took 6 minutes at 4
+threads. The layout picture ``runs/parent.png`` is that of run 16, on the
+views of release 1.0.1.
 
 8.6 Open items
 --------------

@@ -44,9 +44,9 @@ Run    Commit and build                    Time      Outcome
        an empty pending list (committed              with ``--record`` (section 8.3)
        as e2bd484), ``signoff run
        --record`` on run 19b's build
-20     e2bd484, clean checkout, empty      RUN20T    RUN20O
-       ``build/``, ``make signoff
-       SIGNOFF_FLAGS=--release``
+20     e2bd484, clean checkout, empty      127 min   SIGNOFF PASS with lock, rebuilt and record;
+       ``build/``, ``make signoff                    every project script passed; final database
+       SIGNOFF_FLAGS=--release``                     byte-equal to run 19b's (section 10)
 =====  ==================================  ========  ==============================================
 
 1 Power breakdown of release 1.0.1
@@ -709,7 +709,43 @@ now repaired to the specification's 8 ps uncertainty with no extra margin.
 10 Release run 20
 =================
 
-RUN20SECTION
+Run 20 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+e2bd484 with an empty ``build/``, at 4 threads for the flow and 6 for
+sign-off, from 14:30 to 16:37 (127 minutes). Its routed database
+(``5_route.odb``) and its final database are byte-equal to run 19b's
+(``6_final.def`` md5 5bc75faabf51e2cc98d26c88142b5933), and its LEF
+abstract equals the committed ``views/lce.lef``. The sign-off command
+printed the following lines.
+
+::
+
+    PASS  rebuilt      11 of 11 items passed, 3 s
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  electrical   13 of 13 items passed, 211 s
+    PASS  slack        39 of 39 items passed, 214 s
+    PASS  clocks       16 of 16 items passed, 533 s
+    PASS  power        4 of 4 items passed, 541 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lce: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every project script passed, with the figures of run 19b: SLVT share 1.06 %,
+scan chains, insertion 310.4 ps at SS and 198.7 ps at FF, network median
+1.007, floorplan, the views check, scan shift simulation on all nine chains,
+the power breakdown (94.724 mW against ``power_mw`` 94.724 mW), the
+four-state reset check, 860 hold buffers with 112 on scan links ("targets
+met"), and port-path hold at least 10 ps in both modes. The trial parent,
+built from the committed views of release 1.1, passed:
+
+::
+
+    Detailed route: 0 violations after 4 passes, 0 entries in the DRC report
+    Supply: VDD PASS, VSS PASS (check_power_grid, block pins included)
+    parent    all paths            70.7          6.3       6541.7          6.3
+
+Its worst setup at SS, 70.7 ps, is on the scan inputs (155.1 ps on the views
+of 1.0.1), and its worst hold at FF, 6.3 ps, on the same pins, which come
+straight from parent ports (integration notes, section 8.5).
 
 11 Open after release 1.1
 =========================

@@ -61,7 +61,7 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
         stopped in the ECO (10)
 19b     release 1.1 candidate from an    ef0118d     ECO, views,   +37.8     0         +0.2         0         0    11,493.5
         empty build (10)                             sign-off
-20      release 1.1 (10)                 e2bd484     ECO, views,   RUN20S    0         RUN20H       0         0    RUN20A
+20      release 1.1 (10)                 e2bd484     ECO, views,   +37.8     0         +0.2         0         0    11,493.5
                                                      sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 

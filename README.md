@@ -16,7 +16,9 @@ SIGNOFF_FLAGS=--release` on a clean checkout of e2bd484 with an empty
 `build/`, gives SIGNOFF PASS with every check of the `signoff` command
 passing, the committed views equal to the rebuilt ones and the figures
 within 2 % of `runs/signoff.csv`, and all of the project's own scripts
-pass (`runs/10_recovery.rst`, section 10). RUN20README
+pass (`runs/10_recovery.rst`, section 10). It took 127 minutes, and its
+final database is byte-equal to that of run 19b, which gave the figures
+below (`6_final.def` md5 5bc75faabf51e2cc98d26c88142b5933).
 
 Release 1.1 keeps the function, the outline, the macro places and
 orientations, the pins and the RTL of release 1.0.1 (the LEF abstract is
@@ -92,7 +94,10 @@ no margin on register paths (see Open work below).
 
 Release 1.0.1 is rebuilt from its own commit: on a clean checkout of
 dbd2d3b with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release`.
-Its flow depends on no later file. RUN101
+Its flow depends on no later file. `make ci` on a clean checkout of
+dbd2d3b with an empty `build/` and an empty home folder passed in 21
+minutes beside run 20 (function checks, placement and the early sign-off);
+the full release command at dbd2d3b was not run again for release 1.1.
 
 ## Release 1.0.1
 

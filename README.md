@@ -204,8 +204,8 @@ a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
 the four-state reset check. It took 17 minutes from an empty `build/` and
-an empty home folder at 68b9f0e, and 41 minutes at ef0118d on a machine
-that ran a full flow beside it.
+an empty home folder at 68b9f0e, 41 minutes at ef0118d beside a full flow
+run, and 20 minutes at c90173f.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and

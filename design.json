@@ -78,7 +78,10 @@
       "+test=edges",
       "+test=registers",
       "+test=special",
-      "+test=snr"
+      "+test=snr",
+      "+test=peak_last",
+      "+test=peak_bins",
+      "+test=small_taps"
     ]
   },
   "spec": "doc/specification.rst",

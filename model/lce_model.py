@@ -311,9 +311,10 @@ class Spectrum:
 def filter_transform(taps):
     """Taps (INT16, Q1.15) to a stored spectrum and its exponent."""
     padded = list(taps) + [0] * (FRAME - len(taps))
-    matrix = [[(padded[POINTS * row + column], 0) for column in range(POINTS)]
-              for row in range(POINTS)]
-    exponent = -15
+    shift_0 = headroom_shift(max(magnitude(tap) for tap in padded), 14)
+    matrix = [[(padded[POINTS * row + column] << shift_0, 0)
+               for column in range(POINTS)] for row in range(POINTS)]
+    exponent = -15 - shift_0
     first = pass_columns(matrix, False, True)
     exponent += 5
     shift_1 = headroom_shift(largest_component(first), 13)
@@ -324,7 +325,7 @@ def filter_transform(taps):
     if read_shift < 0:
         raise AssertionError('stored bins exceed the read range')
     exponent -= read_shift
-    return Spectrum(second, exponent, read_shift, (shift_1,))
+    return Spectrum(second, exponent, read_shift, (shift_0, shift_1))
 
 
 # ----------------------------------------------------------------------------

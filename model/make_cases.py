@@ -644,12 +644,147 @@ def snr():
 
 
 # ============================================================================
+# Pass maxima on the last result
+# ============================================================================
+
+# Lines are taken in rising order, LANES at a time, and a line ends with
+# X[31], so the last cycle of a pass writes position 31 of lines 30 and 31
+# at LANES = 2 and of lines 28 to 31 at LANES = 4.
+LAST_ROWS = {(30, 31), (31, 31)}
+LAST_COLUMNS = {(31, 30), (31, 31)}
+
+
+def peak_places(matrix):
+    """Elements holding a component with the top bit of the pass maximum."""
+    largest = model.largest_component(matrix)
+    floor = 1 << (largest.bit_length() - 1)
+    places = set()
+    others = 0
+    for row, values in enumerate(matrix):
+        for column, (real, imag) in enumerate(values):
+            size = max(model.magnitude(real), model.magnitude(imag))
+            if size >= floor:
+                places.add((row, column))
+            else:
+                others = max(others, size)
+    return largest, places, others
+
+
+def first_pass(products):
+    """Pass-1 result of one frame, retained half first."""
+    exponent = max(model.half_summary(products[:model.HALF])[0],
+                   model.half_summary(products[model.HALF:])[0])
+    samples = [model.convert(word, exponent) for word in products]
+    matrix = [[(samples[model.POINTS * row + column], 0)
+               for column in range(model.POINTS)]
+              for row in range(model.POINTS)]
+    return model.pass_columns(matrix, False, True)
+
+
+def peak_last():
+    weights = [(37 * index + 11) % 256 - 128
+               for index in range(model.HIDDEN * model.FEATURES)]
+    projection = [(53 * unit + 7) % 256 - 128 for unit in range(model.HIDDEN)]
+    case = Case('peak_last', weights)
+
+    # One product per row of column 30 in frame 1, a tone on k1 = 31 whose
+    # phase cancels the pass-1 twiddle of element (31, 30)
+    samples = 4 * 2 * FRAME_BEATS
+    v = [0] * samples
+    for row in range(model.POINTS):
+        v[30 + model.POINTS * row] = bf16(0.52 * math.cos(
+            2.0 * math.pi * (31 * row / model.POINTS + 930 / model.FRAME)))
+    ones = [ONE] * samples
+    channel = Channel('tone in column 30, pass-1 peak on its last result',
+                      model.Descriptor(projection, 0x7FFF, 512), v, ones,
+                      ones, weights)
+    case.add_segment([channel])
+
+    products = [model.bf16_mul(a, b) for a, b in zip(v, ones)]
+    largest, places, others = peak_places(first_pass(products))
+    if not places <= LAST_COLUMNS:
+        raise AssertionError(f'peak_last: pass-1 peak of frame 1 at {places}')
+    case.notes.append(f'frame 1 pass 1: largest component {largest} at '
+                      f'(k1, n2) {sorted(places)}, next {others}')
+    case.notes.append(f'output beat 0 {channel.outputs[0][1]:016x}')
+    return case
+
+
+def peak_bins():
+    weights = [
+        -123, 101, -14, 90, -109, 23, 23, -97, 108, 82, -81, -17, -30, -68,
+        -118, -108, 76, 119, -32, -96, 46, -78, 85, -127, -106, 21, 121, 75,
+        -55, -127, -49, 82, -45, -124, 12, -110, -16, -34, -13, 11, -103, -24,
+        51, 60, 31, -74, -20, 120, -83, 73, -34, -127, -96, 0, 77, -89, 64, 3,
+        -99, 86, -115, -128, 59, -31, 10, -116, 102, -12, -52, 101, 82, 43,
+        -2, -102, 43, -83, 46, -19, -40, -73]
+    projection = [66, -105, 114, 34, -123, -92, -91, -104, -23, 28, 34, 96,
+                  53, -69, 48, 124]
+    rng = random.Random(2323)
+    case = Case('peak_bins', weights)
+    samples = 4 * 2 * FRAME_BEATS
+    ones = [ONE] * samples
+
+    # Decay 32654 puts the largest bin, +4096, on element (30, 31) alone,
+    # because its conjugate at (2, 0) is -4096, one's-complement 4095.
+    channels = [Channel(f'white, {count} taps, decay {decay}',
+                        model.Descriptor(projection, decay, count),
+                        white(rng, samples), ones, ones, weights,
+                        minimum_snr=WHITE_SNR_DB)
+                for decay, count in ((0x7FFF, 500), (32654, 500))]
+    case.add_segment(channels)
+
+    for index, channel in enumerate(channels):
+        spectrum = channel.result.spectrum
+        largest, places, others = peak_places(spectrum.bins)
+        case.notes.append(f'channel {index} stored bins: largest {largest} at '
+                          f'(k1, k2) {sorted(places)}, next {others}, '
+                          f'read shift {spectrum.read_shift}')
+    largest, places, _ = peak_places(channels[1].result.spectrum.bins)
+    if not places <= LAST_ROWS:
+        raise AssertionError(f'peak_bins: largest bin at {places}')
+    return case
+
+
+# ============================================================================
+# Small taps
+# ============================================================================
+
+def small_taps():
+    weights = [32] + [0] * (model.HIDDEN * model.FEATURES - 1)
+    rng = random.Random(2424)
+    case = Case('small_taps', weights)
+    samples = 4 * 2 * FRAME_BEATS
+    ones = [ONE] * samples
+
+    channels = [Channel(label,
+                        model.Descriptor([gain] + [0] * (model.HIDDEN - 1),
+                                         decay, count),
+                        white(rng, samples), ones, ones, weights,
+                        minimum_snr=WHITE_SNR_DB)
+                for label, gain, decay, count in (
+                    ('white, one tap of 16', 1, 0x7FFF, 1),
+                    ('white, 512 decaying taps up to 960', 60, 32500, 512))]
+    case.add_segment(channels)
+
+    if channels[0].result.taps[0] != 16:
+        raise AssertionError('small_taps: tap 0 is not 16')
+    for index, channel in enumerate(channels):
+        taps = channel.result.taps[:channel.descriptor.used_count()]
+        case.notes.append(f'channel {index}: largest tap '
+                          f'{max(model.magnitude(tap) for tap in taps)}, '
+                          f'last tap {taps[-1]}, tap shift '
+                          f'{channel.result.spectrum.shifts[0]}')
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     builders = [workload, stalls, core_reset, cfg_reset, edges, registers,
-                special, snr]
+                special, snr, peak_last, peak_bins, small_taps]
     wanted = set(sys.argv[1:])
     for builder in builders:
         if wanted and builder.__name__ not in wanted:

@@ -1039,6 +1039,29 @@ module lce_tb;
     run_segments(0);
   endtask
 
+  // Pass maxima held by the last result a lane writes
+  task automatic test_peak_last();
+    load_case("peak_last");
+    power_on_reset();
+    program_weights();
+    run_segments(0);
+  endtask
+
+  task automatic test_peak_bins();
+    load_case("peak_bins");
+    power_on_reset();
+    program_weights();
+    run_segments(0);
+  endtask
+
+  // Filters of small taps, normalized before the filter transform
+  task automatic test_small_taps();
+    load_case("small_taps");
+    power_on_reset();
+    program_weights();
+    run_segments(0);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1068,6 +1091,9 @@ module lce_tb;
       "registers":  watchdog_us = 80.0;
       "special":    watchdog_us = 80.0;
       "snr":        watchdog_us = 100.0;
+      "peak_last":  watchdog_us = 60.0;
+      "peak_bins":  watchdog_us = 60.0;
+      "small_taps": watchdog_us = 60.0;
       default:      watchdog_us = 1.0;
     endcase
     fork
@@ -1089,6 +1115,9 @@ module lce_tb;
       "registers":  test_registers();
       "special":    test_special();
       "snr":        test_snr();
+      "peak_last":  test_peak_last();
+      "peak_bins":  test_peak_bins();
+      "small_taps": test_small_taps();
       default:      fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -242,6 +242,7 @@ module lce
 
   logic                        generator_bank;
   logic                        generator_done;
+  logic [14:0]                 generator_peak;
   logic                        tap_write;
   logic [5:0]                  tap_address;
   logic [SPECTRUM_DATA_W-1:0]  tap_data;
@@ -257,6 +258,7 @@ module lce
     .count          (desc_count),
     .busy           (generator_busy),
     .done           (generator_done),
+    .tap_peak       (generator_peak),
     .tap_write      (tap_write),
     .tap_address    (tap_address),
     .tap_data       (tap_data)
@@ -366,6 +368,7 @@ module lce
     .generator_bank    (generator_bank),
     .generator_busy    (generator_busy),
     .generator_done    (generator_done),
+    .generator_peak    (generator_peak),
     .half_done         (half_done),
     .half_max_exponent (half_max_exponent),
     .half_flagged      (half_flagged),

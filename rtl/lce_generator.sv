@@ -19,6 +19,10 @@ module lce_generator (
   output logic         busy,
   output logic         done,
 
+  // Highest set bit of the largest one's-complement tap magnitude of the
+  // filter, valid with done
+  output logic [14:0]  tap_peak,
+
   // Spare spectrum bank
   output logic         tap_write,
   output logic [5:0]   tap_address,
@@ -338,6 +342,14 @@ module lce_generator (
 
     if (write_word)
       tap_address <= placed[8:3];
+  end
+
+  // The last tap is placed at the edge that raises done
+  always_ff @(posedge gated_clk) begin
+    if (launch)
+      tap_peak <= '0;
+    else if (tap_valid)
+      tap_peak <= tap_peak | (tap_value[14:0] ^ {15{tap_value[15]}});
   end
 
 endmodule

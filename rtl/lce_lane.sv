@@ -31,7 +31,9 @@ module lce_lane
   output logic [4:0]        out_index,
   output logic [31:0]       out_data,
 
-  // Pass maximum
+  // Pass maximum. The highest set bit of peak is that of the largest
+  // magnitude since the clear, the output of the last advancing edge
+  // included.
   input  logic              peak_clear,
   output logic [14:0]       peak
 );
@@ -225,8 +227,11 @@ module lce_lane
   // ==========================================================================
 
   // The larger magnitude of an output is registered first, together with
-  // its valid and the clear of the same cycle, so the peak follows one
-  // advancing edge behind the output.
+  // its valid and the clear of the same cycle, so peak_q follows one
+  // advancing edge behind the output. The sequencer reads the peak in the
+  // cycle after a pass's last result, before the edge that takes that
+  // result into peak_q, so the output also carries the registered
+  // candidate: the OR of the two has the highest set bit of the larger.
   logic [14:0] size_real;
   logic [14:0] size_imag;
   logic [14:0] size;
@@ -248,19 +253,22 @@ module lce_lane
     clear <= peak_clear;
   end
 
+  logic [14:0] peak_q;
   logic [14:0] kept;
   logic [14:0] candidate;
 
-  assign kept      = clear ? 15'd0 : peak;
+  assign kept      = clear ? 15'd0 : peak_q;
   assign candidate = seen ? size : 15'd0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
-      peak <= 15'd0;
+      peak_q <= 15'd0;
     else if (candidate > kept)
-      peak <= candidate;
+      peak_q <= candidate;
     else
-      peak <= kept;
+      peak_q <= kept;
   end
+
+  assign peak = kept | candidate;
 
 endmodule

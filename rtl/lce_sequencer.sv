@@ -15,6 +15,7 @@ module lce_sequencer
   output logic                              generator_bank,
   input  logic                              generator_busy,
   input  logic                              generator_done,
+  input  logic [14:0]                       generator_peak,
 
   // Half records from the frame unit
   input  logic                              half_done,
@@ -105,6 +106,9 @@ module lce_sequencer
 
   // Spectrum exponent before its shifts: -15 + 2 * 5
   localparam logic signed [6:0] FILTER_OFFSET = -7'sd5;
+
+  // Taps are brought to [2**14, 2**15) before the filter transform's pass 1
+  localparam logic [3:0]        TAP_TARGET    = 4'd14;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -358,11 +362,29 @@ module lce_sequencer
   // Stored bins keep one bit less headroom than the passes
   assign target = write_bins ? 4'd14 : 4'd13;
 
+  // Normalizing shift of the taps in each spare bank, set as the generator
+  // finishes them
+  logic [3:0]      generator_top;
+  logic [1:0][3:0] tap_shift;
+
+  always_comb begin
+    generator_top = 4'd0;
+    for (int bit_index = 0; bit_index < 15; bit_index++)
+      if (generator_peak[bit_index])
+        generator_top = 4'(bit_index);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++)
+      if (generator_done & generator_bank == 1'(bank))
+        tap_shift[bank] <= generator_peak == '0 ? 4'd0 : TAP_TARGET - generator_top;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_shift <= 5'sd0;
     else if (start)
-      lane_shift <= 5'sd0;
+      lane_shift <= start_filter ? $signed({1'b0, tap_shift[filter_bank]}) : 5'sd0;
     else if (phase == TURN)
       lane_shift <= peak_any == '0 ? 5'sd0 : $signed({1'b0, target} - {1'b0, peak_top});
   end
@@ -382,8 +404,10 @@ module lce_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (turned & filter)
-      filter_exponent <= FILTER_OFFSET - 7'(lane_shift);
+    if (start_filter)
+      filter_exponent <= FILTER_OFFSET - 7'(tap_shift[filter_bank]);
+    else if (turned & filter)
+      filter_exponent <= filter_exponent - 7'(lane_shift);
   end
 
   // ==========================================================================

@@ -22,10 +22,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift is off in functional mode, so the scan flops take D
+# Scan shift is off in functional mode, so the scan flops take D, the clock
+# gates follow their enables and the SRAM enables are not forced off
 set_case_analysis 0 [get_ports scan_en]
 
-# Test bypasses of the clock gates, reset synchronizers and SRAM enables are off
+# The bypass of the reset synchronizers is off
 set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

@@ -22,10 +22,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode, so every scan flop takes SI
+# Shift mode: every scan flop takes SI, the clock gates pass the clock
+# through their test enables and the SRAM enables are forced off
 set_case_analysis 1 [get_ports scan_en]
 
-# Clock gates open, reset synchronizers bypassed and SRAMs disabled for shift
+# The kit's clock gates have their only rising CLK to GCLK arc as a
+# default arc, beside conditional falling arcs on ENA + SE and on neither.
+# With SE held at 1 the timer keeps a conditional arc alone, no rising edge
+# reaches a register behind a gate, and those registers would be untimed in
+# shift. The gates' test enables are held at 0 here instead, which keeps the
+# default arc: every register behind a gate is timed with the rising edge
+# that reaches it through its gate, and the port budgets below count from
+# the mean arrival at all registers.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == SE"]
+
+# The reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------

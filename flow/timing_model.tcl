@@ -79,12 +79,16 @@ rename set_output_delay ::model_set_output_delay
 proc set_input_delay  {args} { record_budget input  $args }
 proc set_output_delay {args} { record_budget output $args }
 
-# Ports held by case analysis are recorded as they are set
+# Ports held by case analysis are recorded as they are set; held pins
+# inside the block only shape its timing
 set ::constants {}
 rename set_case_analysis ::model_set_case_analysis
 proc set_case_analysis {value objects} {
     foreach object $objects {
-        lappend ::constants [get_full_name $object]
+        set name [get_full_name $object]
+        if {[llength [get_ports -quiet $name]] > 0} {
+            lappend ::constants $name
+        }
     }
     ::model_set_case_analysis $value $objects
 }
@@ -99,15 +103,6 @@ foreach command {set_input_delay set_output_delay set_case_analysis} {
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, which leaves the chains behind the gates untimed in shift. The
-# test enables are held at 0 instead, which keeps each gate's clock arc.
-if {$mode eq "shift"} {
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
-    puts "timing_model: test enable held at 0 on [llength $gates] clock gates"
-}
 
 # ----------------------------------------------------------------------------
 # Ports

@@ -80,13 +80,11 @@ set ::clock_tree_built 1
 read_constraints
 puts "constraints                  $::env(LCE_SDC)"
 
-# The ASAP7 clock gates have their rising CLK to GCLK arc only as a default
-# arc, beside a conditional falling arc on ENA + SE. With SE held at 1 the
-# timer keeps the conditional arc and drops the default one, and no rising
-# edge reaches a gated register. Each such SE pin is set to don't-care,
-# which restores the arc and leaves the other constants of the mode alone.
-# The SDC is then read again, so that the port budgets count from the mean
-# arrival at every register and not only at the ungated ones.
+# A clock gate whose test enable the constraints hold at 1 passes no rising
+# edge in the timer (the shift constraints say why they hold them at 0).
+# Should the constraints hold one at 1, the pin is set to don't-care and the
+# SDC read again, so that the port budgets count from the mean arrival at
+# every register; the count of such pins is reported.
 suppress_message STA 1521
 set released {}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {

@@ -746,6 +746,9 @@ def write_parent_sdc(path, flat_sdc, references, def_pins):
         word = command.split()[0]
         if word == "current_design" or MACRO_DERATE.match(command):
             continue
+        if word == "set_case_analysis" and "get_pins" in command:
+            # Held pins inside the block, which the models already carry
+            continue
         if word in KEPT:
             lines.append(command)
         elif match := DRIVER.match(command):

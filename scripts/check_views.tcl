@@ -73,16 +73,6 @@ if {$step eq "flat"} {
     read_spef [need_file $::env(LCE_SPEF)]
     write_sdc -no_timestamp $::env(LCE_SDC_OUT)
 
-    # OpenSTA passes no clock edge through a clock gate whose test enable
-    # is held at 1. Held at 0, each gate keeps its clock arc, so the chains
-    # behind the gates are timed in shift as the models time them.
-    if {$mode eq "shift"} {
-        set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-        if {[llength $gates] == 0} {
-            fail "no clock gate found"
-        }
-        set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
-    }
 } elseif {$step eq "parent"} {
     # Early delays and hold checks from the one model, late delays and
     # setup checks from the other

@@ -79,9 +79,7 @@
       "+test=registers",
       "+test=special",
       "+test=snr",
-      "+test=peak_last",
-      "+test=peak_bins",
-      "+test=small_taps"
+      "+test=block_float"
     ]
   },
   "spec": "doc/specification.rst",

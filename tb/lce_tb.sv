@@ -1039,27 +1039,17 @@ module lce_tb;
     run_segments(0);
   endtask
 
-  // Pass maxima held by the last result a lane writes
-  task automatic test_peak_last();
-    load_case("peak_last");
-    power_on_reset();
-    program_weights();
-    run_segments(0);
-  endtask
-
-  task automatic test_peak_bins();
-    load_case("peak_bins");
-    power_on_reset();
-    program_weights();
-    run_segments(0);
-  endtask
-
-  // Filters of small taps, normalized before the filter transform
-  task automatic test_small_taps();
-    load_case("small_taps");
-    power_on_reset();
-    program_weights();
-    run_segments(0);
+  // Pass maxima held by the last result a lane writes, and filters of small
+  // taps. Each case programs its own weights, so each starts from a reset.
+  task automatic test_block_float();
+    string names[3] = '{"peak_last", "peak_bins", "small_taps"};
+    foreach (names[index]) begin
+      load_case(names[index]);
+      restart_streams();
+      power_on_reset();
+      program_weights();
+      run_segments(0);
+    end
   endtask
 
   // ==========================================================================
@@ -1082,19 +1072,17 @@ module lce_tb;
     join_none
 
     case (test_name)
-      "workload":   watchdog_us = 80.0;
-      "stalls":     watchdog_us = 150.0;
-      "core_reset": watchdog_us = 100.0;
-      "cfg_reset":  watchdog_us = 80.0;
-      "ack_reset":  watchdog_us = 60.0;
-      "edges":      watchdog_us = 100.0;
-      "registers":  watchdog_us = 80.0;
-      "special":    watchdog_us = 80.0;
-      "snr":        watchdog_us = 100.0;
-      "peak_last":  watchdog_us = 60.0;
-      "peak_bins":  watchdog_us = 60.0;
-      "small_taps": watchdog_us = 60.0;
-      default:      watchdog_us = 1.0;
+      "workload":    watchdog_us = 80.0;
+      "stalls":      watchdog_us = 150.0;
+      "core_reset":  watchdog_us = 100.0;
+      "cfg_reset":   watchdog_us = 80.0;
+      "ack_reset":   watchdog_us = 60.0;
+      "edges":       watchdog_us = 100.0;
+      "registers":   watchdog_us = 80.0;
+      "special":     watchdog_us = 80.0;
+      "snr":         watchdog_us = 100.0;
+      "block_float": watchdog_us = 150.0;
+      default:       watchdog_us = 1.0;
     endcase
     fork
       begin
@@ -1106,19 +1094,17 @@ module lce_tb;
 
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "core_reset": test_core_reset();
-      "cfg_reset":  test_cfg_reset();
-      "ack_reset":  test_ack_reset();
-      "edges":      test_edges();
-      "registers":  test_registers();
-      "special":    test_special();
-      "snr":        test_snr();
-      "peak_last":  test_peak_last();
-      "peak_bins":  test_peak_bins();
-      "small_taps": test_small_taps();
-      default:      fail($sformatf("unknown test '%s'", test_name));
+      "workload":    test_workload();
+      "stalls":      test_stalls();
+      "core_reset":  test_core_reset();
+      "cfg_reset":   test_cfg_reset();
+      "ack_reset":   test_ack_reset();
+      "edges":       test_edges();
+      "registers":   test_registers();
+      "special":     test_special();
+      "snr":         test_snr();
+      "block_float": test_block_float();
+      default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     clk_cycles(4);

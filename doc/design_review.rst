@@ -9,7 +9,9 @@ Cagayan-LCE Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11 came
 from that review, and R12 to R16 from a second reading of the plan once the
-interface had been settled. Each finding except R11 led to the fix shown.
+interface had been settled. R17 came from simulation of small generated
+filters after layout, and changed the arithmetic of the filter transform.
+Each finding except R11 led to the fix shown.
 
 The findings are listed in the following table with the test or run that
 covers each.
@@ -103,4 +105,9 @@ covers each.
 |     | finite numbers in the conversions.           |          | each frame with a flagged half outputs   | test=special             |
 |     |                                              |          | 0x7FC0, and an output overflow gives a   |                          |
 |     |                                              |          | signed infinity.                         |                          |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| R17 | Pass 1 of the filter transform ran on the    | serious  | The taps are shifted to [2^14, 2^15)     | tb/lce_tb.sv, run        |
+|     | raw taps, and its five halvings rounded      |          | before pass 1, and the shift is carried  | test=block_float, and    |
+|     | every tap below 16 to zero. A filter of one  |          | in the spectrum exponent.                | model/accuracy_sweep.py  |
+|     | tap h[0] = 16 gave all-zero results.         |          |                                          |                          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+

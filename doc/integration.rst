@@ -301,10 +301,10 @@ mode as given in the following table.
 ===================  ==========================================  =============================================
 Port                 ``func``                                    ``shift``
 ===================  ==========================================  =============================================
-``scan_en``          held at 0, every scan flop takes D          1, every scan flop takes its scan input
-``test_mode``        held at 0                                   1, clock gates transparent through their test
-                                                                 enables, reset synchronizers bypassed, SRAM
-                                                                 enables forced off
+``scan_en``          held at 0, every scan flop takes D          1, every scan flop takes its scan input,
+                                                                 clock gates transparent through their test
+                                                                 enables, SRAM enables forced off
+``test_mode``        held at 0                                   1, reset synchronizers bypassed
 ``scan_in[8:0]``     not used                                    chain inputs, shifted at 100 MHz
 ``scan_out[8:0]``    follow the last flop of each chain          chain outputs
 ===================  ==========================================  =============================================

@@ -101,7 +101,8 @@ at least one. The last sample beat carries ``in_tlast`` = 1. Pairs run one
 channel ahead of samples, in the order D0 D1 S0 D2 S1 D3 S2 and so on, so the
 filter of channel c + 1 is generated while channel c is convolved. A host may
 send pairs less far ahead, at a cost in throughput, but never further (see the
-Integration Notes, section 7).
+Integration Notes, section 7). A pair may also come between the sample beats of
+the channel before it.
 
 A pair is accepted only while the generator is idle and the channel's spectrum
 bank is free. Channel c uses spectrum bank c mod 2, which channel c - 2 frees
@@ -141,23 +142,26 @@ Address                    Name      Access  Reset  Content
 0x0100 + 4r (r = 0 to 19)  HIDDEN_W  RW      0      hidden weights, section 3.4
 =========================  ========  ======  =====  ============================================
 
-A channel or frame is completed when its last output beat is taken. Any other
-address reads 0, ignores a write and sets ERROR bit 6 (ADDRESS). A write to a
-read-only register is ignored.
+A channel or frame is completed when its last output beat is taken, and the
+count follows within 2 ``clk`` cycles. Any other address reads 0, ignores a
+write and sets ERROR bit 6 (ADDRESS). A write to a read-only register is
+ignored.
 
 3.2 STATUS
 ----------
 
 The STATUS bits are given in the following table. Bits 31:4 read 0.
 
-===  ===================================================
+===  ==========================================================
 Bit  Meaning
-===  ===================================================
+===  ==========================================================
 0    generator busy (a filter is being generated)
-1    the next filter is ready in the spare spectrum bank
-2    a channel is in progress
+1    the taps of a generated filter wait in the spare spectrum
+     bank for their filter transform
+2    a channel is in progress, from the start of its filter
+     transform until its last output beat is taken
 3    an output drain is active
-===  ===================================================
+===  ==========================================================
 
 3.3 ERROR
 ---------
@@ -173,9 +177,13 @@ Bit  Name       Set when
 2    DESC_LAST  a descriptor beat carries ``in_tlast`` = 1
 3    X2_LAST    ``x2_tlast`` does not mark exactly the channel's last gate beat
 4    NONFINITE  an entry product is infinite or NaN
-5    OVERFLOW   a result converts to infinity before gating
+5    OVERFLOW   an output result converts to infinity before gating
 6    ADDRESS    a register access uses an unmapped address
 ===  =========  ===============================================================
+
+Each flag is set before the first output beat that its event affects is
+offered, and TAPS, RESERVED and DESC_LAST before the first output beat of their
+channel.
 
 3.4 HIDDEN_W
 ------------
@@ -205,8 +213,11 @@ Step  Host action
 The front end captures the write flag, address and data when an access starts
 and keeps them until the core has seen the request fall. The core performs the
 access before the acknowledge is raised, so a write has taken effect when
-``cfg_ack`` rises. ``cfg_ack`` and ``cfg_rdata`` change only at rising edges
-of ``cfg_clk``, except that ``cfg_rst_n`` forces ``cfg_ack`` low at once.
+``cfg_ack`` rises. At the rated clocks ``cfg_ack`` rises within 8 ``cfg_clk``
+cycles of ``cfg_req``, and falls within 3 cycles of ``cfg_req`` falling, except
+for a write held as section 5 states and across a reset. ``cfg_ack`` and
+``cfg_rdata`` change only at rising edges of ``cfg_clk``, except that
+``cfg_rst_n`` forces ``cfg_ack`` low at once.
 
 5 Concurrent requests
 =====================
@@ -321,6 +332,8 @@ following table.
 +------------------------------------+------------------------------------------------------------------+
 | Request                            | The front end's request flop is cleared, and the core sees the   |
 |                                    | request fall.                                                    |
++------------------------------------+------------------------------------------------------------------+
+| Request still high at release      | Performed as a new access.                                       |
 +------------------------------------+------------------------------------------------------------------+
 | Access not yet performed           | Abandoned, including a HIDDEN_W write held for the generator.    |
 +------------------------------------+------------------------------------------------------------------+

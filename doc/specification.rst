@@ -141,8 +141,9 @@ c is convolved.
 The generator must deliver one filter per channel. A channel of n frames holds
 the lanes for its filter transform and its frames, which is
 (2,048 + 4,096 n)/LANES + 112 + 224 n cycles. Where this is shorter than the
-generation time, the generator sets the pace. The following table gives the
-lane time of short channels.
+generation time, the generator sets the pace. With 512 taps a generator-bound
+channel then completes every 6,180 cycles. The following table gives the lane
+time of short channels.
 
 =  ==================  ==================
 n  LANES = 2 (cycles)  LANES = 4 (cycles)
@@ -295,7 +296,8 @@ result, whose real part is output sample 32·(n1 - 16) + n2 of the new half.
 ------------------------
 
 Each pass records M, the largest one's-complement magnitude (v < 0 ? ~v : v)
-of the real and imaginary components that it writes. Before passes 2, 3 and
+of the real and imaginary components that it writes, the results of its last
+cycle included. Before passes 2, 3 and
 4 the lanes shift their inputs by s = 13 - floor(log2 M), with M of the
 previous pass, or by s = 0 when M = 0. The range of s is -1 to 13. A left
 shift needs no rounding, and s = -1 is an arithmetic right shift by one,
@@ -321,16 +323,21 @@ pass 4 minus 10, for the inverse transform's 1/1,024.
 
 The filter transform runs pass 1 on the taps h[32·n1 + n2] (zero beyond the
 tap count and from tap 512 on), shifts by s1 as in section 3.6, and runs
-pass 2 with no multiplier. The spectrum is stored as pass 2 writes it, and
-H(k1, k2) is element (k1, k2) of that result. From the largest magnitude MH of the
-stored bins the read shift is sH = 14 - floor(log2 MH), or 0 when MH = 0.
+pass 2 with no multiplier. Before pass 1 the taps are shifted left by
+s0 = 14 - floor(log2 Mh), where Mh is the largest one's-complement magnitude
+of the taps, or by s0 = 0 when Mh = 0. This brings the largest tap to
+[2^14, 2^15), as the frame conversion does for the samples, so that the five
+halvings of pass 1 keep the bits of small filters. The spectrum is stored as
+pass 2 writes it, and H(k1, k2) is element (k1, k2) of that result. From the
+largest magnitude MH of the stored bins the read shift is sH = 14 -
+floor(log2 MH), or 0 when MH = 0.
 
 The spectrum read path shifts each bin left by sH, so the lane multiplier sees
 full-range Q1.15 bins with one spectrum exponent.
 
 ::
 
-    eH = -15 + 5 - s1 + 5 - sH
+    eH = -15 - s0 + 5 - s1 + 5 - sH
 
 3.8 Output and special values
 -----------------------------
@@ -339,9 +346,9 @@ Each kept value y (16 bits) with the output exponent eo is converted to BF16.
 A zero gives 0x0000. Otherwise, with t = floor(log2 \|y\|), the significand is
 \|y\| · 2^(7 - t), rounded half to even to 8 bits (renormalized if rounding
 carries), and the biased exponent is eo + t + 127. A biased exponent of 255 or
-more gives an infinity of y's sign and sets ERROR bit 5 (OVERFLOW). One of 0 or
-less gives a zero of y's sign. The result is then multiplied by the x2 sample
-with the rules of section 3.1.
+more gives an infinity of y's sign and, for an output result, sets ERROR bit 5
+(OVERFLOW). One of 0 or less gives a zero of y's sign. The result is then
+multiplied by the x2 sample with the rules of section 3.1.
 
 A non-finite entry product is converted as zero, flags its half and sets
 ERROR bit 4 (NONFINITE). All kept values of a frame with a flagged half,
@@ -385,19 +392,23 @@ decaying 512-tap filters, and at least 34 dB for frames with a peak and
 samples 20 to 40 dB below it. The following table gives the model figures of
 the testbench's floating-point cases.
 
-====================================================  =====================  =======  ============
-Samples                                               Filter                 Minimum  Model figure
-====================================================  =====================  =======  ============
-white noise                                           one full-scale tap     40 dB    52.3 dB
-a single sample                                       one full-scale tap     40 dB    54.2 dB
-constant full-scale input                             one full-scale tap     40 dB    55.8 dB
-white noise                                           one scaled tap         40 dB    51.3 dB
-white noise                                           512 decaying taps      40 dB    43.5 dB
-a peak with samples 20, 30 and 40 dB below            one full-scale tap     34 dB    46.6 dB
-a peak with samples 20, 30 and 40 dB below            512 decaying taps      34 dB    36.9 dB
-full-scale tone against the phase of its bin          96 taps                40 dB    49.5 dB
-full-scale tone at bin 5 and +45°, in the model only  512 taps, bin 5, -45°  40 dB    52.9 dB
-====================================================  =====================  =======  ============
+==============================================================  ===========================  =======  ============
+Samples                                                         Filter                       Minimum  Model figure
+==============================================================  ===========================  =======  ============
+white noise                                                     one full-scale tap           40 dB    52.3 dB
+a single sample                                                 one full-scale tap           40 dB    54.2 dB
+constant full-scale input                                       one full-scale tap           40 dB    55.8 dB
+white noise                                                     one scaled tap               40 dB    51.3 dB
+white noise                                                     one tap of 16                40 dB    56.0 dB
+white noise                                                     512 decaying taps            40 dB    43.5 dB
+white noise                                                     512 decaying taps up to 960  40 dB    40.2 dB
+white noise                                                     500 taps, decay 32,767       40 dB    40.7 dB
+white noise                                                     500 taps, decay 32,654       40 dB    46.6 dB
+a peak with samples 20, 30 and 40 dB below                      one full-scale tap           34 dB    46.6 dB
+a peak with samples 20, 30 and 40 dB below                      512 decaying taps            34 dB    36.9 dB
+full-scale tone at the filter's largest bin, against its phase  96 taps                      40 dB    50.7 dB
+full-scale tone at bin 5 and +45°, in the model only            512 taps, bin 5, -45°        40 dB    52.9 dB
+==============================================================  ===========================  =======  ============
 
 4 Memories
 ==========

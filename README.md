@@ -264,7 +264,7 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   loop variable, which `lce_cmul`, `lce_kernel_w8` and `lce_output_convert`
   do since 533d2d8. The four-state reset check compiles those three files with
   the arrays declared unpacked (`tests/reset4/unpacked.patch`, declarations
-  only). The RTL takes the same form at its next change.
+  only).
 - Two control mutants survive the testbench: mutant 108 (`u_sequencer.armed`
   armed outside pass 0) and mutant 109 (the frame unit's beat-1 wait
   ignored). No bench run shows either at an output. Reading the RTL suggests
@@ -301,7 +301,23 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   strongest size; sign-off reads the clock-pin slew at 40.8 ps at TT.
 - The block is about 1.5 times the planned cell count (78,255 placed cells
   against about 52,000; `runs/01_sizing.rst`).
-- Generated decaying filters with small taps reach only about 37 to 44 dB
-  of signal-to-noise ratio against the floating-point convolution, because
-  the filter transform's first pass does not normalize the taps. The
-  testbench's decaying case meets the 40 dB minimum at 43.5 dB.
+- The specification's 40 dB for decaying 512-tap filters (Cagayan-LCE
+  Specification, section 3.10) is not met by its own arithmetic for smooth
+  filters whose taps follow the decay window alone and decay slowly. Such
+  a spectrum lies in a few bins, and the loss is attributed to the 16-bit
+  frame passes, which then keep too few bits of the rest. With those passes
+  in floating point and the stored spectrum unchanged, one such channel
+  reads 64.3 dB against 40.1 dB (`model/frame_pass_trial.py`).
+  `model/accuracy_sweep.py` gives, on white noise in the model:
+
+  | Filters | Channels | Below 40 dB | Least | Median |
+  |---|---|---|---|---|
+  | random weights, one tap, decay 32,767 | 150 | 0 | 49.2 dB | 52.9 dB |
+  | random weights, 512 taps, decay 32,700 | 150 | 1 | 39.1 dB | 46.9 dB |
+  | smooth, 512 taps, decay 32,000 | 24 | 1 | 39.8 dB | 43.4 dB |
+  | smooth, 512 taps, decay 32,440 | 24 | 10 | 35.2 dB | 40.5 dB |
+  | smooth, 512 taps, decay 32,700 | 24 | 22 | 29.0 dB | 36.2 dB |
+
+  The figure does not depend on the size of the taps. Meeting it needs
+  wider frame passes or spectra, which is an architecture change, and the
+  miss stands in `signoff/pending` (`accuracy_sweep`).

@@ -178,57 +178,64 @@ recover_summary "before"
 # Hold by slower flavours
 # ----------------------------------------------------------------------------
 
-set hold_swaps 0
-for {set round 1} {$round <= 4} {incr round} {
-    set misses [recover_hold_misses]
-    puts "recover: hold round $round, [llength $misses] endpoints under target"
-    if {[llength $misses] == 0} {
-        break
-    }
+# Rounds of slower flavours on failing hold paths; returns the cells kept
+# slower
+proc recover_hold_rounds {stage guard} {
+    set swaps 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set misses [recover_hold_misses]
+        puts "recover: $stage hold round $round, [llength $misses] endpoints under target"
+        if {[llength $misses] == 0} {
+            break
+        }
 
-    # Cells of each failing data path, the launching flop included, one
-    # flavour slower where the setup slack through them can spare it. The
-    # paths are read whole first, since a swap frees them.
-    set candidates [recover_path_cells [lmap miss $misses {lindex $miss 0}] 1]
-    set swapped [dict create]
-    foreach name $candidates {
-        set cell [get_cells $name]
-        if {[recover_setup_slack $cell] >= $::recover_setup_floor + $::recover_guard} {
-            dict set swapped $name [get_property $cell ref_name]
+        # Cells of each failing data path, the launching flop included, one
+        # flavour slower where the setup slack through them can spare it. The
+        # paths are read whole first, since a swap frees them.
+        set candidates [recover_path_cells [lmap miss $misses {lindex $miss 0}] 1]
+        set swapped [dict create]
+        foreach name $candidates {
+            set cell [get_cells $name]
+            if {[recover_setup_slack $cell] >= $::recover_setup_floor + $guard} {
+                dict set swapped $name [get_property $cell ref_name]
+            }
         }
-    }
-    dict for {name master} $swapped {
-        replace_cell [get_cells $name] [recover_slower $master]
-    }
+        dict for {name master} $swapped {
+            replace_cell [get_cells $name] [recover_slower $master]
+        }
 
-    # A swap that took the setup slack through its cell under the floor is
-    # undone
-    set undone 0
-    dict for {name master} $swapped {
-        set cell [get_cells $name]
-        if {[recover_setup_slack $cell] < $::recover_setup_floor} {
-            replace_cell $cell $master
-            incr undone
+        # A swap that took the setup slack through its cell under the floor is
+        # undone
+        set undone 0
+        dict for {name master} $swapped {
+            set cell [get_cells $name]
+            if {[recover_setup_slack $cell] < $::recover_setup_floor} {
+                replace_cell $cell $master
+                incr undone
+            }
+        }
+        dict for {name master} $swapped {
+            set cell [get_cells $name]
+            if {[get_property $cell ref_name] ne $master && [recover_load_slew $cell] > $::recover_slew_ceiling} {
+                replace_cell $cell $master
+                incr undone
+            }
+        }
+        incr swaps [expr {[dict size $swapped] - $undone}]
+        puts "recover: $stage hold round $round, [dict size $swapped] cells slower, $undone undone"
+        if {[dict size $swapped] == $undone} {
+            break
         }
     }
-    dict for {name master} $swapped {
-        set cell [get_cells $name]
-        if {[get_property $cell ref_name] ne $master && [recover_load_slew $cell] > $::recover_slew_ceiling} {
-            replace_cell $cell $master
-            incr undone
-        }
+    foreach miss [recover_hold_misses] {
+        lassign $miss path slack target
+        puts [format "recover: %s hold miss %.1f ps (target %.0f) %s to %s" $stage $slack $target \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
-    incr hold_swaps [expr {[dict size $swapped] - $undone}]
-    puts "recover: hold round $round, [dict size $swapped] cells slower, $undone undone"
-    if {[dict size $swapped] == $undone} {
-        break
-    }
+    return $swaps
 }
-foreach miss [recover_hold_misses] {
-    lassign $miss path slack target
-    puts [format "recover: hold miss %.1f ps (target %.0f) %s to %s" $slack $target \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
+
+set hold_swaps [recover_hold_rounds first $::recover_guard]
 recover_summary "after hold swaps ($hold_swaps cells)"
 
 # ----------------------------------------------------------------------------
@@ -356,8 +363,15 @@ recover_pass 10.0
 # Final state
 # ----------------------------------------------------------------------------
 
-set slvt_after [recover_slvt_count]
 recover_summary "after recovery"
+
+# Reverts for setup can put a hold path back under its target: in run 21 a
+# scan link read -0.1 ps at sign-off after recovery. Its cells may then go
+# slower down to the setup floor itself.
+set final_swaps [recover_hold_rounds final 0.0]
+recover_summary "after final hold swaps ($final_swaps cells)"
+
+set slvt_after [recover_slvt_count]
 if {$slvt_after > $slvt_before} {
     error "recover: SLVT cells rose from $slvt_before to $slvt_after"
 }

@@ -87,6 +87,16 @@ from   = ["u_regfile.read_data"]
 to     = ["u_regport_front.cfg_rdata"]
 reason = "read data held by the register file, loaded in cfg_clk when the synchronized acknowledge rises"
 
+# In shift every flop takes its scan input, so the register port's
+# synchronizers and held address carry nothing across. The shift
+# constraints clock the flops behind the register file's gates, which puts
+# these three in the search of that mode.
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_regport_front.request", "u_regfile.acknowledge", "u_regport_front.command_address"]
+reason = "scan shift: every flop takes its scan input, and the functional crossings of the register port are idle"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]

@@ -88,13 +88,13 @@ to     = ["u_regport_front.cfg_rdata"]
 reason = "read data held by the register file, loaded in cfg_clk when the synchronized acknowledge rises"
 
 # In shift every flop takes its scan input, so the register port's
-# synchronizers and held address carry nothing across. The shift
-# constraints clock the flops behind the register file's gates, which puts
-# these three in the search of that mode.
+# synchronizers carry nothing across. The shift constraints clock the flops
+# behind the register file's gates, which puts them in the search of that
+# mode.
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["u_regport_front.request", "u_regfile.acknowledge", "u_regport_front.command_address"]
+from   = ["u_regport_front.request", "u_regfile.acknowledge"]
 reason = "scan shift: every flop takes its scan input, and the functional crossings of the register port are idle"
 
 [[crossing]]

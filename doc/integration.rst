@@ -23,11 +23,13 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 19b, whose stage results
-run 20, the release run of 1.1, rebuilt from the same inputs, and each
-table names the run that gave them. The outline, the macro places and the
-LEF abstract of release 1.1 are those of release 1.0.1 (run 14): its
-``views/lce.lef`` is byte-equal to 1.0.1's. The SRAM macros have
+Figures of the implementation are taken from run 22, the sign-off run of
+release 1.2, and each table names the run that gave them. The outline and the
+macro places of release 1.2 are those of release 1.1. Its pins lie on the
+same edges and in the same regions, but the flow placed them again with the
+new RTL, so 287 of the 375 pins of ``views/lce.lef`` moved along their edge,
+by 1.8 um at the median and 19.0 um at most (``scan_out[4]``), and a parent
+must take the abstract of release 1.2. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
 power and the IR drop.
@@ -111,20 +113,20 @@ block's registers. Because the block's own insertion delay is limited to
 difference ahead of the ``clk`` pin.
 
 The following table gives the insertion delay and the mean arrival at each
-corner for which run 19b has a figure.
+corner for which run 22 has a figure.
 
 =============================================  =================  =========  =================
-Figure, run 19b                                SS                 TT         FF
+Figure, run 22                                 SS                 TT         FF
 =============================================  =================  =========  =================
-Worst insertion, every register and SRAM       310.4 ps           no figure  198.7 ps
+Worst insertion, every register and SRAM       317.0 ps           no figure  209.8 ps
 clock pin of both clocks
-Mean insertion, the same pins                  280.5 ps           no figure  178.1 ps
-Mean arrival of ``clk`` at its registers       261.7 ps           199.1 ps   166.6 ps
-Mean arrival of ``cfg_clk`` at its registers   112.8 ps           79.8 ps    62.3 ps
-Largest offset of a ``clk`` port register      18.2 ps            16.0 ps    15.1 ps
+Mean insertion, the same pins                  272.9 ps           no figure  173.3 ps
+Mean arrival of ``clk`` at its registers       254.4 ps           193.5 ps   161.9 ps
+Mean arrival of ``cfg_clk`` at its registers   111.6 ps           78.7 ps    61.2 ps
+Largest offset of a ``clk`` port register      18.5 ps            18.3 ps    18.6 ps
 from that mean (limit 50 ps)
-Liberty clock-tree path of ``clk``             200.6 to 251.3 ps  no model   137.7 to 170.6 ps
-Liberty clock-tree path of ``cfg_clk``         62.2 to 88.8 ps    no model   41.2 to 57.0 ps
+Liberty clock-tree path of ``clk``             193.3 to 244.0 ps  no model   133.4 to 165.6 ps
+Liberty clock-tree path of ``cfg_clk``         61.1 to 87.2 ps    no model   40.2 to 55.8 ps
 =============================================  =================  =========  =================
 
 The insertion rows come from the project's insertion check, which runs at SS
@@ -266,26 +268,26 @@ The block keeps at least 10 ps of hold slack at FF, in both modes, on every
 path from an input port and on every path to an output port, the two resets
 aside. A parent's flat timing reads the hold of a port path a few picoseconds
 worse than the block alone, and this margin covers the difference. The worst
-port-path hold at FF in run 19b, for each group of ports, is given in the
+port-path hold at FF in run 22, for each group of ports, is given in the
 following table. The figures are timed by ``scripts/check_port_hold.sh`` with
 sign-off's extraction and its resolved constraints, and they are equal in
 ``func`` and ``shift``.
 
 =========  ====================  ==================================================
-Ports      Worst hold, run 19b   Path
+Ports      Worst hold, run 22    Path
 =========  ====================  ==================================================
-``in_*``   +20.1 ps              from ``in_tvalid``
-``x2_*``   +28.3 ps              from ``x2_tvalid``
-``out_*``  +15.6 ps              from ``out_tready``
-``cfg_*``  +22.9 ps              from ``cfg_addr[5]``
-scan       +20.6 ps              from ``scan_in[5]`` to the first flop of chain 5
+``in_*``   +23.4 ps              from ``in_tvalid``
+``x2_*``   +31.8 ps              from ``x2_tvalid``
+``out_*``  +22.0 ps              from ``out_tready``
+``cfg_*``  +27.3 ps              from ``cfg_wdata[1]``
+scan       +20.5 ps              from ``scan_in[5]`` to the first flop of chain 5
 =========  ====================  ==================================================
 
-The flow repairs these paths against minimum external delays 20 ps below the
-budgets of section 4.1, and the scan inputs 30 ps below, so that the 10 ps
-outlast the step from placement estimates to extracted wires. Release 1.0.1
-read +21.7 ps at worst (run 14); release 1.1 repairs register paths to the
-specification's 8 ps uncertainty alone, and its port paths keep the 10 ps.
+After the clock tree the flow repairs these paths against minimum external
+delays 20 ps below the budgets of section 4.1, and the scan inputs 30 ps
+below. Global route repairs them again 25 ps below the budgets, so that the
+10 ps outlast the step from estimates to extracted wires. Register paths are
+repaired to the specification's 8 ps uncertainty alone.
 
 5 Scan
 ======
@@ -313,23 +315,23 @@ The SRAMs are not tested through the chains, because their enables are forced
 off in ``shift``. The block is timed in ``func`` and ``shift`` only, so capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 has no timing of its own.
 
-The chains of run 19b are listed in the following table. Each scan flop drives
+The chains of run 22 are listed in the following table. Each scan flop drives
 the chain from its QN output, so a chain of odd length delivers every bit
 inverted at its ``scan_out``.
 
-=====  ===========  ===============  ================  =============  ===============
-Chain  Clock        Input            Output            Flops, run 19b  Bit at output
-=====  ===========  ===============  ================  =============  ===============
-0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,421          inverted
-1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,421          inverted
-2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   1,422          true
-3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   1,421          inverted
-4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   1,421          inverted
-5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   1,422          true
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   1,421          inverted
-7      ``clk``      ``scan_in[7]``   ``scan_out[7]``   1,422          true
-8      ``cfg_clk``  ``scan_in[8]``   ``scan_out[8]``   89             inverted
-=====  ===========  ===============  ================  =============  ===============
+=====  ===========  ===============  ================  ==============  ===============
+Chain  Clock        Input            Output            Flops, run 22   Bit at output
+=====  ===========  ===============  ================  ==============  ===============
+0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,424           true
+1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,424           true
+2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   1,425           inverted
+3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   1,424           true
+4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   1,424           true
+5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   1,425           inverted
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   1,424           true
+7      ``clk``      ``scan_in[7]``   ``scan_out[7]``   1,425           inverted
+8      ``cfg_clk``  ``scan_in[8]``   ``scan_out[8]``   89              inverted
+=====  ===========  ===============  ================  ==============  ===============
 
 6 Power
 =======
@@ -343,14 +345,15 @@ a simulation without cell delays, so glitch power is left out. The result is
 given in the following table.
 
 =================================================  ========
-Figure                                             Run 19b
+Figure                                             Run 22
 =================================================  ========
-Total power at TT                                  94.7 mW
+Total power at TT                                  94.6 mW
 SRAMs, in the sign-off power figure                58.5 mW
 Supply current at 0.70 V, from the total           135 mA
 =================================================  ========
 
-Release 1.0.1 drew 100.5 mW (run 14). The split by group and unit is in the
+Release 1.0.1 drew 100.5 mW (run 14) and release 1.1 94.7 mW (run 19b).
+The split by group and unit is in the
 power breakdowns of the run records.
 
 6.2 IR drop
@@ -364,7 +367,7 @@ cells with the parent's drop included, the parent's grid is left the share in
 the last column of the following table.
 
 =======  ===========================  ======  =========================
-Rail     Block's own drop, run 19b    Limit   Left to the parent's grid
+Rail     Block's own drop, run 22     Limit   Left to the parent's grid
 =======  ===========================  ======  =========================
 ``VDD``  1.46 %                       2 %     0.54 % (3.8 mV)
 ``VSS``  1.42 %                       2 %     0.58 % (4.1 mV)
@@ -477,12 +480,13 @@ following.
   express. ``scan_en`` and ``test_mode`` carry no arc, because both modes
   hold them by case analysis.
 
-A parent times scan shift from the ``shift`` models. OpenSTA passes no clock
-edge through a clock gate whose test enable is held at 1, so in ``shift``
-the registers behind the block's 76 clock gates would go untimed. The shift
-tables are therefore measured with the gates' test enables held at 0, which
-leaves each gate's clock arc unchanged. All nine ``scan_in`` and
-``scan_out`` pins have arcs in the ``shift`` models.
+A parent times scan shift from the ``shift`` models. The block's shift
+constraints hold the test enables of its 76 clock gates at 0, because
+OpenSTA passes no rising clock edge through a gate whose test enable is held
+at 1. The shift tables therefore time the registers behind the gates, and all
+nine ``scan_in`` and ``scan_out`` pins have arcs in the ``shift`` models. A
+parent that times the block flat from ``views/lce_shift.sdc`` reads the same
+case analysis on the gates' SE pins.
 
 8.2 Which file for which check
 ------------------------------
@@ -513,54 +517,54 @@ cells, and compares the worst slack of each group of ports with the flat
 block's at the same corner and mode. The model's slack must be at most 2 ps
 above the flat block's and at most 10 ps below it. The following table gives
 the flat slack and the difference, model minus flat, for all 80 pairs of run
-19b, in ps.
+22, in ps.
 
 ======  ================  =====  ==========  ==========  ===========  ==========
 Corner  Ports             Check  Flat, func  Difference  Flat, shift  Difference
 ======  ================  =====  ==========  ==========  ===========  ==========
-SS      ``in`` inputs     setup  30.1        -0.7        6,482.7      -0.7
-SS      ``in`` inputs     hold   86.0        -1.6        86.8         -1.6
-SS      ``in`` outputs    setup  185.3       -0.1        6,736.2      -1.6
-SS      ``in`` outputs    hold   184.5       -1.2        183.7        -1.2
-SS      ``x2`` inputs     setup  51.5        -0.4        6,454.1      -0.4
-SS      ``x2`` inputs     hold   102.1       -1.8        103.0        -1.8
-SS      ``x2`` outputs    setup  190.3       -0.2        6,763.5      -1.6
-SS      ``x2`` outputs    hold   162.7       -1.2        161.9        -1.2
-SS      ``out`` inputs    setup  30.4        -0.7        6,532.9      -0.7
-SS      ``out`` inputs    hold   75.2        -1.5        76.1         -1.5
-SS      ``out`` outputs   setup  62.9        -1.5        6,703.9      -1.6
-SS      ``out`` outputs   hold   117.5       -1.2        116.6        -1.2
-SS      ``cfg`` inputs    setup  1,615.6     -0.4        6,615.6      -0.4
-SS      ``cfg`` inputs    hold   65.5        -1.8        65.5         -1.8
-SS      ``cfg`` outputs   setup  1,620.1     -1.5        6,648.2      -1.6
-SS      ``cfg`` outputs   hold   114.3       -1.2        114.3        -1.2
-SS      ``scan`` inputs   setup  107.2       -0.4        6,609.7      -0.4
-SS      ``scan`` inputs   hold   71.5        -1.7        72.3         -1.7
-SS      ``scan`` outputs  setup  203.0       -1.6        6,575.8      -1.6
-SS      ``scan`` outputs  hold   148.5       -1.2        147.7        -1.2
-FF      ``in`` inputs     setup  264.9       -1.7        6,699.7      -1.7
-FF      ``in`` inputs     hold   16.8        -1.6        30.0         -1.6
-FF      ``in`` outputs    setup  321.5       -1.3        6,858.0      -1.7
-FF      ``in`` outputs    hold   100.3       -1.8        87.1         -1.8
-FF      ``x2`` inputs     setup  317.2       -1.6        6,702.0      -1.6
-FF      ``x2`` inputs     hold   25.1        -1.7        38.2         -1.7
-FF      ``x2`` outputs    setup  365.6       -1.3        6,873.3      -1.7
-FF      ``x2`` outputs    hold   85.8        -1.8        72.6         -1.8
-FF      ``out`` inputs    setup  208.6       -1.6        6,693.4      -1.6
-FF      ``out`` inputs    hold   12.4        -1.7        25.6         -1.7
-FF      ``out`` outputs   setup  255.6       -1.7        6,841.1      -1.7
-FF      ``out`` outputs   hold   65.2        -1.8        52.0         -1.8
-FF      ``cfg`` inputs    setup  1,757.2     -1.5        6,757.2      -1.5
-FF      ``cfg`` inputs    hold   22.7        -1.7        22.7         -1.7
-FF      ``cfg`` outputs   setup  1,753.2     -1.7        6,765.9      -1.7
+SS      ``in`` inputs     setup  72.1        -0.8        6,522.1      -0.8
+SS      ``in`` inputs     hold   63.2        -1.5        63.2         -1.5
+SS      ``in`` outputs    setup  205.8       -0.6        6,750.7      -1.6
+SS      ``in`` outputs    hold   174.0       -1.2        174.0        -1.2
+SS      ``x2`` inputs     setup  54.1        -0.8        6,454.1      -0.8
+SS      ``x2`` inputs     hold   105.5       -1.5        105.5        -1.5
+SS      ``x2`` outputs    setup  157.2       -0.6        6,760.5      -1.6
+SS      ``x2`` outputs    hold   164.5       -1.2        164.5        -1.2
+SS      ``out`` inputs    setup  36.2        -0.7        6,536.2      -0.7
+SS      ``out`` inputs    hold   79.3        -1.5        79.3         -1.5
+SS      ``out`` outputs   setup  102.7       -1.2        6,738.9      -1.6
+SS      ``out`` outputs   hold   123.2       -1.2        123.2        -1.2
+SS      ``cfg`` inputs    setup  1,628.9     -0.4        6,628.9      -0.4
+SS      ``cfg`` inputs    hold   73.7        -1.7        73.7         -1.7
+SS      ``cfg`` outputs   setup  1,643.1     -1.5        6,644.9      -1.6
+SS      ``cfg`` outputs   hold   116.5       -1.2        116.5        -1.2
+SS      ``scan`` inputs   setup  200.7       -0.4        6,668.8      -0.5
+SS      ``scan`` inputs   hold   52.2        -1.7        52.2         -1.7
+SS      ``scan`` outputs  setup  143.9       -1.6        6,564.0      -1.6
+SS      ``scan`` outputs  hold   114.7       -1.2        114.7        -1.2
+FF      ``in`` inputs     setup  254.4       -1.8        6,704.4      -1.8
+FF      ``in`` inputs     hold   21.3        -1.6        21.3         -1.6
+FF      ``in`` outputs    setup  356.7       -1.6        6,862.6      -1.7
+FF      ``in`` outputs    hold   85.8        -1.8        85.8         -1.8
+FF      ``x2`` inputs     setup  288.9       -1.6        6,688.9      -1.6
+FF      ``x2`` inputs     hold   29.7        -1.5        29.7         -1.5
+FF      ``x2`` outputs    setup  355.8       -1.4        6,862.9      -1.7
+FF      ``x2`` outputs    hold   83.0        -1.8        83.0         -1.8
+FF      ``out`` inputs    setup  214.2       -1.6        6,714.2      -1.6
+FF      ``out`` inputs    hold   19.9        -1.7        19.9         -1.7
+FF      ``out`` outputs   setup  258.3       -1.6        6,853.7      -1.7
+FF      ``out`` outputs   hold   65.7        -1.8        65.7         -1.8
+FF      ``cfg`` inputs    setup  1,762.7     -1.5        6,762.7      -1.5
+FF      ``cfg`` inputs    hold   27.4        -1.7        27.4         -1.7
+FF      ``cfg`` outputs   setup  1,766.0     -1.7        6,770.5      -1.7
 FF      ``cfg`` outputs   hold   54.3        -1.8        54.3         -1.8
-FF      ``scan`` inputs   setup  309.2       -1.5        6,769.1      -1.6
-FF      ``scan`` inputs   hold   17.4        -1.7        30.6         -1.7
-FF      ``scan`` outputs  setup  321.9       -1.7        6,722.3      -1.7
-FF      ``scan`` outputs  hold   81.4        -1.8        68.2         -1.8
+FF      ``scan`` inputs   setup  338.2       -1.5        6,775.1      -1.6
+FF      ``scan`` inputs   hold   18.4        -1.7        18.4         -1.7
+FF      ``scan`` outputs  setup  293.9       -1.7        6,715.4      -1.7
+FF      ``scan`` outputs  hold   52.3        -1.8        52.3         -1.8
 ======  ================  =====  ==========  ==========  ===========  ==========
 
-No pair reads optimistic: the differences lie from -1.8 ps to -0.1 ps. On
+No pair reads optimistic: the differences lie from -1.8 ps to -0.4 ps. On
 the database of run 16 (release 1.0.1) they lay from -1.8 ps to -0.4 ps,
 and from +0.2 ps to +1.6 ps without the guard band.
 
@@ -587,22 +591,22 @@ fail on ``u_lce/VDD``.
 register-port bit in both directions, and the clocks, resets and test ports
 as parent ports. OpenROAD places it, builds its clock tree, routes it through
 detailed routing and checks the supply. Its timing from the models is given
-in the following table, worst slack in ps from run 20. Setup is at SS and
+in the following table, worst slack in ps from run 22. Setup is at SS and
 hold at FF.
 
 ================  ==========  =========  ===========  ==========  ================  ===============
 Ports             func setup  func hold  shift setup  shift hold  Flat, func setup  Flat, func hold
 ================  ==========  =========  ===========  ==========  ================  ===============
-``in`` inputs     411.7       36.5       9,411.7      36.5        30.1              16.8
-``in`` outputs    601.5       74.1       9,703.5      74.1        185.3             100.3
-``x2`` inputs     317.9       72.3       9,317.9      72.3        51.5              25.1
-``x2`` outputs    582.4       39.1       9,756.7      39.1        190.3             85.8
-``out`` inputs    384.6       61.6       9,384.6      61.6        30.4              12.4
-``out`` outputs   553.9       32.1       9,697.4      32.1        62.9              65.2
-``cfg`` inputs    3,554.7     26.9       9,554.7      26.9        1,615.6           22.7
-``cfg`` outputs   3,554.9     32.9       9,582.9      32.9        1,620.1           54.3
-``scan`` inputs   70.7        6.3        6,570.7      6.3         107.2             17.4
-``scan`` outputs  206.0       89.4       6,541.7      89.4        203.0             81.4
+``in`` inputs     433.2       44.7       9,433.2      44.7        72.1              21.3
+``in`` outputs    595.7       75.9       9,689.6      75.9        205.8             85.8
+``x2`` inputs     302.5       78.6       9,302.5      78.6        54.1              29.7
+``x2`` outputs    545.5       43.3       9,747.6      43.3        157.2             83.0
+``out`` inputs    381.2       71.5       9,381.2      71.5        36.2              19.9
+``out`` outputs   616.2       31.3       9,741.7      31.3        102.7             65.7
+``cfg`` inputs    3,551.0     32.5       9,551.0      32.5        1,628.9           27.4
+``cfg`` outputs   3,585.0     30.4       9,599.1      30.4        1,643.1           54.3
+``scan`` inputs   143.0       10.2       6,643.0      10.2        200.7             18.4
+``scan`` outputs  162.8       59.1       6,531.5      59.1        143.9             52.3
 ================  ==========  =========  ===========  ==========  ================  ===============
 
 The pins of the table are the block's, so an input row times a path from a
@@ -610,11 +614,11 @@ parent flop into the block and an output row a path from the block to a
 parent flop. The last two columns give the flat block's slack for the same
 group under its own budgets (section 8.3), which assume a parent whose port
 registers are clocked at the block's reference arrival. The trial parent
-clocks its flops about 32.5 ps after that at SS, and its ``scan_in`` pins come
+clocks its flops about 40.1 ps after that at SS, and its ``scan_in`` pins come
 straight from parent ports, budgeted as in section 4.1 against the parent
-flops' mean arrival, which leaves 6.3 ps of hold at FF there. The detailed router ended with 0 violations
+flops' mean arrival, which leaves 10.2 ps of hold at FF there. The detailed router ended with 0 violations
 after 4 passes, ``check_power_grid`` found ``VDD`` and ``VSS`` connected
-with the block's pins included, and the flow took 6 minutes at 4
+with the block's pins included, and the flow took 7 minutes at 4
 threads. The layout picture ``runs/parent.png`` is that of run 16, on the
 views of release 1.0.1.
 
@@ -631,7 +635,7 @@ views of release 1.0.1.
   ``check_power_grid`` only. No merged GDS of parent and block has been
   through DRC.
 * The parent's clock-tree builder balances its flops to the late
-  clock-tree arc at SS. At FF it leaves them up to 18 ps before the block's
+  clock-tree arc at SS. At FF it leaves them up to 13 ps before the block's
   reference, which the parent's hold repair covers.
 
 9 Reference model

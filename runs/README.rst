@@ -17,7 +17,9 @@ extraction of the routed database. Run 10 is the first full pass, built by
 of run 15, whose final database is byte-equal to that of run 14. Run 18 is
 the release command from a clean checkout of the recovery work, which did
 not pass; run 19b built its successor from an empty ``build/``, and run 20
-is the release run of 1.1. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
+is the release run of 1.1. Run 21 laid out the RTL of release 1.2 from an
+empty ``build/``, and run 22, which gives release 1.2, went on from its
+global route. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -63,14 +65,21 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
         empty build (10)                             sign-off
 20      release 1.1 (10)                 e2bd484     ECO, views,   +37.8     0         +0.2         0         0    11,493.5
                                                      sign-off
+21      block floating point and shift   a3b89a2,    ECO, views,   +38.2     0         -0.1         0         0    11,428.2
+        timing, from an empty build      1015165     sign-off
+        (11)
+22      release 1.2, from run 21's       427a0de     ECO, views,   +34.8     0         +0.1         0         0    11,443.0
+        global route (11)                            sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
 ``placed.png`` (run 3), ``routed_run16.png`` (run 16, release 1.0.1),
-``routed_run18.png`` (run 18) and ``routed.png`` (run 19b, release 1.1),
+``routed_run18.png`` (run 18), ``routed_run19b.png`` (run 19b, release
+1.1) and ``routed.png`` (run 22, release 1.2),
 with the macros in dark blue, flip-flops coloured by unit and other cells in
-grey. ``congestion_run16.png``, ``congestion_run18.png`` and
-``congestion.png`` are the routing-usage maps of the same runs, and
+grey. ``congestion_run16.png``, ``congestion_run18.png``,
+``congestion_run19b.png`` and ``congestion.png`` are the routing-usage maps
+of the same runs, and
 ``parent.png`` is the trial parent of run 16. The pictures from run 16 on
 carry their legends.

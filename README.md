@@ -9,33 +9,84 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 19b, release 1.1), flops coloured by unit as its legend gives](runs/routed.png)
+![Routed lce (run 22, release 1.2), flops coloured by unit as its legend gives](runs/routed.png)
 
-The block is **signed off and released as 1.1**: run 20, `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of e2bd484 with an empty
-`build/`, gives SIGNOFF PASS with every check of the `signoff` command
-passing, the committed views equal to the rebuilt ones and the figures
-within 2 % of `runs/signoff.csv`, and all of the project's own scripts
-pass (`runs/10_recovery.rst`, section 10). It took 127 minutes, and its
-final database is byte-equal to that of run 19b, which gave the figures
-below (`6_final.def` md5 5bc75faabf51e2cc98d26c88142b5933).
-
-Release 1.1 keeps the function, the outline, the macro places and
-orientations, the pins and the RTL of release 1.0.1 (the LEF abstract is
-byte-equal to 1.0.1's), and recovers area and power: 94.72 mW at TT on the
-workload against 100.55 mW, 860 hold buffers against 6,416, and 78,255
-placed cells against 83,867, with +37.8 ps of setup at SS and every port
-path at least 15.6 ps of hold at FF.
+The block is **signed off as release 1.2**: run 22, `make signoff
+SIGNOFF_FLAGS=--record` at 427a0de, gives SIGNOFF PASS with every check of
+the `signoff` command passing in both modes at every corner, the committed
+views equal to the rebuilt ones, and all of the project's own scripts
+passing (`runs/11_block_float.rst`, section 4). Run 22 took the flow results
+of run 21, which laid the block out from an empty `build/`, from global route
+on, so no release run from a clean checkout has rebuilt it yet. One target
+of the specification is missed by the model's own arithmetic and stands in
+`signoff/pending` (see Open work below).
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
-Specification, section 8, which also gives the frozen outline).
+Specification, section 8, which also gives the frozen outline). The last
+such change is a3b89a2, for the testbench run `block_float`.
+
+## Release 1.2
+
+Release 1.2 mends three defects of release 1.1 and is laid out again from
+synthesis, at the same outline, macro places and pin sides, with the flow
+of release 1.1 and the three flow changes of the last item below. What
+changed:
+
+- Each pass's maximum now includes the results that the pass writes in its
+  last cycle. Release 1.1 left them out in every frame pass and in both
+  passes of the filter transform, so a frame or filter whose largest
+  component was among them lost its guard bit or wrapped in the spectrum
+  read path (`rtl/lce_lane.sv`).
+- The filter transform shifts the taps to full range before its first pass
+  and carries the shift in the spectrum exponent (Cagayan-LCE
+  Specification, section 3.7). Release 1.1 ran that pass on the raw taps, so
+  a filter whose taps were all below 16 gave zero results
+  (`rtl/lce_generator.sv`, `rtl/lce_sequencer.sv`, `model/lce_model.py`).
+- Shift-mode sign-off and the hand-off `views/lce_shift.sdc` time every
+  register behind a clock gate. The shift constraints hold the gates' test
+  enables at 0, because with SE at 1 the timer passes no rising edge through
+  the kit's clock gates, which left the 9,175 scan flops behind the 76 gates
+  untimed in `shift` (`constraints/lce_shift.sdc`).
+- The testbench run `block_float` holds the cases that the first two
+  defects failed. Global route repairs slew 30 % under the limit and port
+  paths 25 ps below their budgets, and the ECO's recovery ends with a round
+  of hold swaps, after the misses of run 21 (`runs/11_block_float.rst`).
+
+The figures of release 1.2 against release 1.1 are given in the following
+table (run 22 against run 19b).
+
+| Figure | Release 1.1 | Release 1.2 | Limit or target |
+|---|---|---|---|
+| `power_mw` at TT, workload | 94.72 mW | 94.55 mW | at most 98.4 mW |
+| clock tree power | 9.67 mW | 9.56 mW | none |
+| hold buffers, in all and on scan links | 860 and 112 | 912 and 98 | 1,900 and 500 |
+| placed cells | 78,255 | 77,571 | none |
+| setup at SS, `func` and `shift` | +37.8 ps, +752.2 ps | +34.8 ps, +738.4 ps | 0 ps (+30 ps project target) |
+| registers timed in `shift` | ungated only | all, 9,175 behind gates | all |
+| hold at FF | +0.2 ps | +0.1 ps | 0 ps |
+| port-path hold at FF, both modes | +15.6 ps | +20.5 ps (`scan_in[5]`) | 10 ps |
+| insertion at SS | 310.4 ps | 317.0 ps | 350 ps |
+| port skew at SS | 18.2 ps | 18.5 ps | 50 ps |
+| clock-pin slew at TT | 40.8 ps | 55.1 ps | 60 ps |
+| SLVT share | 1.06 % | 1.02 % | 35 % |
+| IR drop, VDD and VSS | 1.46 %, 1.42 % | 1.46 %, 1.42 % | 2 % |
+| frame and channel-switch cycles | 2,264 and 3,396 | 2,264 and 3,396 | 2,272 and 3,408 |
+| outline, macro places, pin sides | release 1.0.1 | unchanged | frozen |
+| pin positions along their edges | release 1.0.1 | 287 of 375 moved, 1.8 um median, 19.0 um at most | none |
+
+In release 1.1, 7 of the 9 `scan_in` and 6 of the 9 `scan_out` pins had no
+timed path in shift sign-off; in release 1.2 every one has. The clock-pin
+slew at TT rose from 40.8 to 55.1 ps (at `u_spectrum_path.write_data[214]`).
+Its cause was not traced, and it stays within the 60 ps of the sign-off
+clock check.
+
 
 ## Release 1.1
 
-Release 1.1 is commit e2bd484; later commits change only the run records
-and the documents. Its flow changes from the clock tree on, and the flow's
-hold margins, which placement also reads. What changed:
+Release 1.1 is commit e2bd484, signed off by run 20. Its flow changes from
+the clock tree on, and the flow's hold margins, which placement also reads.
+What changed:
 
 - The scan chains are stitched again by clock leaf once the tree is built
   (`flow/scan_restitch.tcl`): on the same nine pin pairs and with the same
@@ -85,12 +136,6 @@ rebuilt).
 | transpose-network median | 1.007 | 1.007 | 1.25 |
 | frame and channel-switch cycles | 2,264 and 3,396 | 2,264 and 3,396 | unchanged |
 | LEF PIN sections, outline, macros | release 1.0.1 | byte-equal LEF | unchanged |
-
-Still open after 1.1: registers behind new clock gates, which the breakdown
-offers (2,250 ungated flops that toggle in under 10 % of their cycles,
-2.58 mW of clock pins at most) but which need an RTL change; and hold inside
-the block at +0.2 ps at FF, which leaves a parent that times the block flat
-no margin on register paths (see Open work below).
 
 Release 1.0.1 is rebuilt from its own commit: on a clean checkout of
 dbd2d3b with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release`.
@@ -151,30 +196,30 @@ with its figure.
 ## Targets and results
 
 The targets are those of the specification (`signoff/lce.limits.toml` and
-`doc/specification.rst`), and the power target is the project's own for
-release 1.1 (a goal in `signoff/lce.toml`). Every result comes from run
-19b (`runs/10_recovery.rst`, sections 8 and 9), whose stage results run 20,
-the release run, rebuilt from the same inputs.
+`doc/specification.rst`), and the power target is the project's own (a goal
+in `signoff/lce.toml`). Every result comes from run 22
+(`runs/11_block_float.rst`, section 4).
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +37.8 ps setup at SS in `func` (+752.2 ps in `shift`), TNS 0 |
-| Hold, 8 ps uncertainty | 0 ps at every corner | +0.2 ps at FF, +8.0 ps at TT, +17.2 ps at SS, in both modes |
-| Port-path hold at FF, resets aside | 10 ps (integration notes) | +15.6 ps (`out_tready`), scan inputs +20.6 ps, every other group +20.1 ps or more |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +34.8 ps setup at SS in `func` (+738.4 ps in `shift`, every register timed), TNS 0 |
+| Hold, 8 ps uncertainty | 0 ps at every corner | +0.1 ps at FF, +5.5 ps at TT, +12.0 ps at SS, in both modes |
+| Port-path hold at FF, resets aside | 10 ps (integration notes) | +20.5 ps (`scan_in[5]`), every other group +22.0 ps or more |
 | Configuration clock, 120 ps uncertainty | 250 MHz | met |
-| Crossings and resets bounded | 1.0 ns max delay | crossings 7 of 7; constrained, sdc and exceptions pass |
+| Crossings and resets bounded | 1.0 ns max delay | crossings 10 of 10; constrained, sdc and exceptions pass |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 (bench `test=workload`) |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 |
+| Accuracy against the floating-point convolution | 40 dB (34 dB for peaked frames) | every testbench case met in the model; smooth, slowly decaying 512-tap filters missed (see Open work) |
 | Outline (`die_area_um2`) | at most 34,536 um2 | 34,535.7 um2: die 219.024 x 157.680 um, core 214.704 x 153.360 um |
-| SLVT share | at most 35% of cells | 1.06% |
-| Insertion delay | at most 350 ps | 310.4 ps worst and 280.5 ps mean at SS, 198.7 ps at FF (extracted) |
-| Port skew at the stream ports | 50 ps (5% of the period) | 18.2 ps at SS |
-| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 40.8 ps |
+| SLVT share | at most 35% of cells | 1.02% |
+| Insertion delay | at most 350 ps | 317.0 ps worst and 272.9 ps mean at SS, 209.8 ps at FF (extracted) |
+| Port skew at the stream ports | 50 ps (5% of the period) | 18.6 ps at worst, FF |
+| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 55.1 ps |
 | Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS |
-| Power at TT, workload run | 98.4 mW (release 1.1 goal) | 94.72 mW (SRAMs 58.54 mW) |
-| Transpose-network routed length | median at most 1.25 x Steiner | 1.007 |
+| Power at TT, workload run | 98.4 mW (project goal) | 94.55 mW (SRAMs 58.54 mW) |
+| Transpose-network routed length | median at most 1.25 x Steiner | 1.008 |
 | Scan | 9 chains, shift through each | all 9 pass on the final netlist |
-| Size | about 52,000 placed cells | 78,255 placed cells (`runs/01_sizing.rst`) |
+| Size | about 52,000 placed cells | 77,571 placed cells (`runs/01_sizing.rst`) |
 
 ## Layout of the repository
 
@@ -203,9 +248,8 @@ mutants; the goals wait for the full sign-off, since the outline goal needs
 a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
-the four-state reset check. It took 17 minutes from an empty `build/` and
-an empty home folder at 68b9f0e, 41 minutes at ef0118d beside a full flow
-run, and 20 minutes at c90173f.
+the four-state reset check. It took 22 minutes from an empty `build/` and
+an empty home folder at ccb39f8, beside a detailed route.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and
@@ -254,8 +298,9 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 
 ## Open work and known weaknesses
 
-- The routed ECO (`make eco ECO_ROUTE=1`) completes only by routing every
-  signal wire again (46 minutes in run 12, 0 router violations). Confined to
+- The routed ECO (`make eco ECO_ROUTE=1`), which the release flow does not
+  use, last ran in run 12 at 436bd91. It completes only by routing every
+  signal wire again (46 minutes, 0 router violations). Confined to
   the changed nets, the router read back about 600 M1 and M2 spacing markers
   and stopped at the same pin without access point (DRT-1231) each time
   (`runs/07_closure.rst`, section 5). A metal-only ECO needs another router
@@ -273,8 +318,8 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   but no proof of this is in the repository, and no test was found that
   catches either mutant.
 - The Liberty models sit 0.4 to 1.8 ps on the pessimistic side of the
-  flat block in the views check of run 16 only through their 2 ps guard
-  band; without it they read up to 1.6 ps optimistic. A parent whose port nets or clock slews lie far from those
+  flat block in the views checks of runs 16 and 22 only through their 2 ps
+  guard band; without it they read up to 1.6 ps optimistic. A parent whose port nets or clock slews lie far from those
   of the check can read other differences. The reset pins carry no arc, so a
   parent bounds its reset paths by hand (integration notes, section 8.6).
 - The port-path hold check reads two files that the sign-off command writes
@@ -284,22 +329,23 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 - The trial parent's M9 joins over the block were checked by the router and
   `check_power_grid` only; no merged GDS of parent and block has been
   through DRC.
-- Hold inside the block is +0.2 ps at FF, since register paths are
+- Hold inside the block is +0.1 ps at FF, since register paths are
   repaired to the specification's 8 ps uncertainty with no extra margin. A
   parent that times the block flat, rather than through its views, reads
   such paths a few picoseconds worse than the block alone and finds no
-  margin there. Port paths keep at least 15.6 ps.
+  margin there. Port paths keep at least 20.5 ps.
 - No register was put behind a new clock gate. The power breakdown gives
   2,250 ungated flops that toggle in fewer than 10 % of their cycles, whose
   clock pins draw 2.58 mW at most, and the output unit's gates pass every
   clock edge of the workload. Gating them is an RTL change.
 - The swap-only ECO judges its recovery floor on the flow's own timing of
   sign-off's extraction. In run 19b it read +37.8 ps after recovery, as
-  sign-off did; in run 18, with its SDC read before the SPEF, the two
-  differed by 13 ps. One run shows the agreement.
-- 13 leaf buffers drive flops above 25 ps of estimated slew at SS at their
-  strongest size; sign-off reads the clock-pin slew at 40.8 ps at TT.
-- The block is about 1.5 times the planned cell count (78,255 placed cells
+  sign-off did, and in run 22 +35.0 ps against sign-off's +34.8 ps; in run
+  18, with its SDC read before the SPEF, the two differed by 13 ps.
+- 9 leaf buffers drive flops above 25 ps of estimated slew at SS at their
+  strongest size in run 21; sign-off reads the clock-pin slew at 55.1 ps at
+  TT in run 22, against 60 ps.
+- The block is about 1.5 times the planned cell count (77,571 placed cells
   against about 52,000; `runs/01_sizing.rst`).
 - The specification's 40 dB for decaying 512-tap filters (Cagayan-LCE
   Specification, section 3.10) is not met by its own arithmetic for smooth

@@ -216,7 +216,8 @@ traced, and it stays under the 60 ps of the sign-off clock check.
   started from run 21's global route, and run 21 from an empty ``build/``
   at earlier commits of the same RTL and constraints.
 * ``make ci`` passed on a clean checkout of ccb39f8 with an empty
-  ``build/`` and home folder, in 22 minutes beside run 22's detailed route.
+  ``build/`` and home folder, in 22 minutes beside run 22's detailed route,
+  and on 8e14b4a, with run 22's views, in 23 minutes.
 * The tests of the views check, the trial parent's checks, the power
   breakdown and the ECO's recovery step were not run on run 22.
 * The model's shortfall on smooth, slowly decaying filters (section 1.2)

@@ -249,7 +249,8 @@ a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
 the four-state reset check. It took 22 minutes from an empty `build/` and
-an empty home folder at ccb39f8, beside a detailed route.
+an empty home folder at ccb39f8, beside a detailed route, and 23 minutes at
+8e14b4a, beside a sign-off run.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and

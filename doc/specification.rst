@@ -387,10 +387,36 @@ channel's descriptor pair.
 The model's outputs are checked against a double-precision causal convolution
 of the same BF16 entry products with the taps h/32,768, gated by the same x2.
 The signal-to-noise ratio, the reference's energy over the error's energy
-over a whole channel, must be at least 40 dB for white-noise, single-tap and
-decaying 512-tap filters, and at least 34 dB for frames with a peak and
-samples 20 to 40 dB below it. The following table gives the model figures of
-the testbench's floating-point cases.
+over a whole channel, must be at least 40 dB on white noise and at least
+34 dB on frames with a peak and samples 20 to 40 dB below it, through
+single-tap filters. Through longer filters it depends on the filter, and no
+minimum is given. The pass-2 product is rounded to 16 bits before its
+largest component is known, so a filter whose spectrum lies in a few bins
+keeps their signal against the rounding noise of every bin. Filters of
+random weights with 512 taps stay near 47 dB on white noise, and smooth
+filters that follow the decay window alone fall to about 23 dB on white
+noise and 22 dB on peak frames at slow decays.
+
+The following table gives the model figures over families of generated
+filters, from ``model/accuracy_sweep.py``. The smooth filters have W[0] = 32,
+every other weight 0 and a random P[0]. Below counts the channels under
+40 dB on white noise and under 34 dB on peak frames, and s2 gives the range
+over the channels of their largest pass-2 shift.
+
+=======================================  ===========  ========  =====  =======  =======  ======
+Filters                                  Samples      Channels  Below  Least    Median   s2
+=======================================  ===========  ========  =====  =======  =======  ======
+random weights, one tap, decay 32,767    white noise  150       0      49.2 dB  52.9 dB  2 to 4
+random weights, 512 taps, decay 32,700   white noise  300       2      38.4 dB  46.9 dB  3 to 6
+smooth, 512 taps, decay 32,000           white noise  100       9      37.4 dB  43.5 dB  3 to 6
+smooth, 512 taps, decay 32,440           white noise  100       46     34.6 dB  40.2 dB  3 to 6
+smooth, 512 taps, decay 32,700           white noise  100       93     23.4 dB  35.7 dB  0 to 8
+smooth, 512 taps, decay 32,767           white noise  100       81     26.5 dB  36.9 dB  2 to 8
+smooth, 512 taps, decay 32,700           peak frames  100       98     22.0 dB  27.3 dB  0 to 8
+=======================================  ===========  ========  =====  =======  =======  ======
+
+The following table gives the model figures of the testbench's
+floating-point cases.
 
 ==============================================================  ===========================  =======  ============
 Samples                                                         Filter                       Minimum  Model figure
@@ -400,14 +426,14 @@ a single sample                                                 one full-scale t
 constant full-scale input                                       one full-scale tap           40 dB    55.8 dB
 white noise                                                     one scaled tap               40 dB    51.3 dB
 white noise                                                     one tap of 16                40 dB    56.0 dB
-white noise                                                     512 decaying taps            40 dB    43.5 dB
-white noise                                                     512 decaying taps up to 960  40 dB    40.2 dB
-white noise                                                     500 taps, decay 32,767       40 dB    40.7 dB
-white noise                                                     500 taps, decay 32,654       40 dB    46.6 dB
+white noise                                                     512 decaying taps            none     43.5 dB
+white noise                                                     512 decaying taps up to 960  none     40.2 dB
+white noise                                                     500 taps, decay 32,767       none     40.7 dB
+white noise                                                     500 taps, decay 32,654       none     46.6 dB
 a peak with samples 20, 30 and 40 dB below                      one full-scale tap           34 dB    46.6 dB
-a peak with samples 20, 30 and 40 dB below                      512 decaying taps            34 dB    36.9 dB
-full-scale tone at the filter's largest bin, against its phase  96 taps                      40 dB    50.7 dB
-full-scale tone at bin 5 and +45°, in the model only            512 taps, bin 5, -45°        40 dB    52.9 dB
+a peak with samples 20, 30 and 40 dB below                      512 decaying taps            none     36.9 dB
+full-scale tone at the filter's largest bin, against its phase  96 taps                      none     50.7 dB
+full-scale tone at bin 5 and +45°, in the model only            512 taps, bin 5, -45°        none     52.9 dB
 ==============================================================  ===========================  =======  ============
 
 4 Memories

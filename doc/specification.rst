@@ -296,12 +296,22 @@ result, whose real part is output sample 32·(n1 - 16) + n2 of the new half.
 ------------------------
 
 Each pass records M, the largest one's-complement magnitude (v < 0 ? ~v : v)
-of the real and imaginary components that it writes, the results of its last
-cycle included. Before passes 2, 3 and
-4 the lanes shift their inputs by s = 13 - floor(log2 M), with M of the
-previous pass, or by s = 0 when M = 0. The range of s is -1 to 13. A left
-shift needs no rounding, and s = -1 is an arithmetic right shift by one,
-rounded half to even.
+of the real and imaginary components that it writes, and whether any of them
+is negative, the results of its last cycle included. The shift that brings a
+block of values to the target T is
+
+::
+
+    s = T - floor(log2 M)     when M > 0
+    s = T + 1                 when M = 0 and some value is negative
+    s = 0                     when every value is 0
+
+A block with M = 0 holds only 0 and -1, and T + 1 brings a -1 to -2^(T+1),
+whose one's-complement magnitude lies in [2^T, 2^(T+1)). Before passes 2, 3
+and 4 the lanes shift their inputs by s with T = 13 and the block that the
+previous pass wrote. The range of s is -1 to 14. A left shift needs no
+rounding, and s = -1 is an arithmetic right shift by one, rounded half to
+even.
 
 The shift brings the largest component to [2^13, 2^14) and leaves one guard
 bit. The complex magnitude of an input is then below 2^14 · √2 (23,170), and
@@ -323,14 +333,15 @@ pass 4 minus 10, for the inverse transform's 1/1,024.
 
 The filter transform runs pass 1 on the taps h[32·n1 + n2] (zero beyond the
 tap count and from tap 512 on), shifts by s1 as in section 3.6, and runs
-pass 2 with no multiplier. Before pass 1 the taps are shifted left by
-s0 = 14 - floor(log2 Mh), where Mh is the largest one's-complement magnitude
-of the taps, or by s0 = 0 when Mh = 0. This brings the largest tap to
-[2^14, 2^15), as the frame conversion does for the samples, so that the five
-halvings of pass 1 keep the bits of small filters. The spectrum is stored as
-pass 2 writes it, and H(k1, k2) is element (k1, k2) of that result. From the
-largest magnitude MH of the stored bins the read shift is sH = 14 -
-floor(log2 MH), or 0 when MH = 0.
+pass 2 with no multiplier. Before pass 1 the taps are shifted left by s0,
+the shift of section 3.6 with T = 14 for the block of taps (Mh is their
+largest one's-complement magnitude), so s0 = 15 for a filter whose only
+non-zero taps are -1. This brings the largest tap to [2^14, 2^15), as the
+frame conversion does for the samples, so that the five halvings of pass 1
+keep the bits of small filters. The spectrum is stored as pass 2 writes it,
+and H(k1, k2) is element (k1, k2) of that result. The read shift sH is the
+shift of section 3.6 with T = 14 for the block of stored bins (MH is their
+largest magnitude).
 
 The spectrum read path shifts each bin left by sH, so the lane multiplier sees
 full-range Q1.15 bins with one spectrum exponent.

@@ -236,10 +236,17 @@ def kernel_natural(samples, inverse=False):
 # Block floating point
 # ----------------------------------------------------------------------------
 
-def headroom_shift(largest, target):
-    """Shift that brings the largest magnitude to [2**target, 2**(target+1))."""
+def headroom_shift(largest, target, negative):
+    """Shift that brings the largest magnitude to [2**target, 2**(target+1)).
+
+    largest is the largest one's-complement magnitude of the block and
+    negative tells whether any of its values is negative. With largest = 0
+    the block holds only 0 and -1: a -1 is shifted to -2**(target+1), whose
+    one's-complement magnitude lies in the range, and a block of zeros is
+    not shifted.
+    """
     if largest <= 0:
-        return 0
+        return target + 1 if negative else 0
     return target - (largest.bit_length() - 1)
 
 
@@ -256,6 +263,17 @@ def largest_component(matrix):
         for real, imag in row:
             largest = max(largest, magnitude(real), magnitude(imag))
     return largest
+
+
+def any_negative(matrix):
+    """Whether any real or imaginary component of the block is negative."""
+    return any(real < 0 or imag < 0 for row in matrix for real, imag in row)
+
+
+def block_shift(matrix, target):
+    """Normalizing shift of a block of complex values (section 3.6)."""
+    return headroom_shift(largest_component(matrix), target,
+                          any_negative(matrix))
 
 
 # ----------------------------------------------------------------------------
@@ -311,17 +329,18 @@ class Spectrum:
 def filter_transform(taps):
     """Taps (INT16, Q1.15) to a stored spectrum and its exponent."""
     padded = list(taps) + [0] * (FRAME - len(taps))
-    shift_0 = headroom_shift(max(magnitude(tap) for tap in padded), 14)
+    shift_0 = headroom_shift(max(magnitude(tap) for tap in padded), 14,
+                             any(tap < 0 for tap in padded))
     matrix = [[(padded[POINTS * row + column] << shift_0, 0)
                for column in range(POINTS)] for row in range(POINTS)]
     exponent = -15 - shift_0
     first = pass_columns(matrix, False, True)
     exponent += 5
-    shift_1 = headroom_shift(largest_component(first), 13)
+    shift_1 = block_shift(first, 13)
     exponent -= shift_1
     second = pass_rows(shifted(first, shift_1), False, None)
     exponent += 5
-    read_shift = headroom_shift(largest_component(second), 14)
+    read_shift = block_shift(second, 14)
     if read_shift < 0:
         raise AssertionError('stored bins exceed the read range')
     exponent -= read_shift
@@ -402,20 +421,20 @@ def transform_frame(products, spectrum):
     first = pass_columns(matrix, False, True)
     exponent += 5
     largest_1 = largest_component(first)
-    shift_1 = headroom_shift(largest_1, 13)
+    shift_1 = headroom_shift(largest_1, 13, any_negative(first))
     exponent -= shift_1
 
     second = pass_rows(shifted(first, shift_1), False, spectrum.bin)
     exponent += 5 + spectrum.exponent + 15
     largest_2 = largest_component(second)
-    shift_2 = headroom_shift(largest_2, 13)
+    shift_2 = headroom_shift(largest_2, 13, any_negative(second))
     exponent -= shift_2
 
     third = pass_rows(shifted(second, shift_2), True,
                       lambda row, column: twiddle(column * row, FRAME, True))
     exponent += 5
     largest_3 = largest_component(third)
-    shift_3 = headroom_shift(largest_3, 13)
+    shift_3 = headroom_shift(largest_3, 13, any_negative(third))
     exponent -= shift_3
 
     fourth = pass_columns(shifted(third, shift_3), True, False)

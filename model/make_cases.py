@@ -779,12 +779,49 @@ def small_taps():
 
 
 # ============================================================================
+# Taps of -1
+# ============================================================================
+
+def minus_one_taps():
+    # Unit 0 sees only the constant feature: its activation is about 1,407,
+    # and a projection of -1 gives h[0] = RHE(-1,407 x 32,767 / 2^26) = -1.
+    weights = [1] + [0] * (model.HIDDEN * model.FEATURES - 1)
+    rng = random.Random(2525)
+    case = Case('minus_one_taps', weights)
+    samples = 4 * 2 * FRAME_BEATS
+    ones = [ONE] * samples
+
+    # The one's-complement magnitude of -1 is 0, so only the sign tells this
+    # filter from one of zeros (Cagayan-LCE Specification, section 3.6).
+    channel = Channel('white, one tap of -1',
+                      model.Descriptor([-1] + [0] * (model.HIDDEN - 1),
+                                       0x7FFF, 1),
+                      white(rng, samples), ones, ones, weights,
+                      minimum_snr=WHITE_SNR_DB)
+    case.add_segment([channel])
+
+    taps = channel.result.taps[:channel.descriptor.used_count()]
+    if taps != [-1]:
+        raise AssertionError(f'minus_one_taps: taps are {taps}, not [-1]')
+    spectrum = channel.result.spectrum
+    if spectrum.shifts[0] != 15:
+        raise AssertionError(f'minus_one_taps: tap shift is '
+                             f'{spectrum.shifts[0]}, not 15')
+    shift_0, shift_1 = spectrum.shifts
+    case.notes.append(f'channel 0: taps {taps}, tap shift {shift_0}, pass-1 '
+                      f'shift {shift_1}, read shift {spectrum.read_shift}, '
+                      f'spectrum exponent {spectrum.exponent}')
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     builders = [workload, stalls, core_reset, cfg_reset, edges, registers,
-                special, snr, peak_last, peak_bins, small_taps]
+                special, snr, peak_last, peak_bins, small_taps,
+                minus_one_taps]
     wanted = set(sys.argv[1:])
     for builder in builders:
         if wanted and builder.__name__ not in wanted:

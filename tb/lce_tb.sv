@@ -1039,10 +1039,11 @@ module lce_tb;
     run_segments(0);
   endtask
 
-  // Pass maxima held by the last result a lane writes, and filters of small
-  // taps. Each case programs its own weights, so each starts from a reset.
+  // Pass maxima held by the last result a lane writes, filters of small
+  // taps and a filter whose only tap is -1. Each case programs its own
+  // weights, so each starts from a reset.
   task automatic test_block_float();
-    string names[3] = '{"peak_last", "peak_bins", "small_taps"};
+    string names[4] = '{"peak_last", "peak_bins", "small_taps", "minus_one_taps"};
     foreach (names[index]) begin
       load_case(names[index]);
       restart_streams();

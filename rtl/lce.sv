@@ -243,6 +243,7 @@ module lce
   logic                        generator_bank;
   logic                        generator_done;
   logic [14:0]                 generator_peak;
+  logic                        generator_negative;
   logic                        tap_write;
   logic [5:0]                  tap_address;
   logic [SPECTRUM_DATA_W-1:0]  tap_data;
@@ -259,6 +260,7 @@ module lce
     .busy           (generator_busy),
     .done           (generator_done),
     .tap_peak       (generator_peak),
+    .tap_negative   (generator_negative),
     .tap_write      (tap_write),
     .tap_address    (tap_address),
     .tap_data       (tap_data)
@@ -349,6 +351,7 @@ module lce
   logic signed [4:0]         lane_shift;
   logic                      peak_clear;
   logic [LANES-1:0][14:0]    peaks;
+  logic [LANES-1:0]          peak_negatives;
   logic                      write_banks;
   logic                      write_rows;
   logic                      drain_start;
@@ -369,6 +372,7 @@ module lce
     .generator_busy    (generator_busy),
     .generator_done    (generator_done),
     .generator_peak    (generator_peak),
+    .generator_negative(generator_negative),
     .half_done         (half_done),
     .half_max_exponent (half_max_exponent),
     .half_flagged      (half_flagged),
@@ -400,6 +404,7 @@ module lce
     .lane_shift        (lane_shift),
     .peak_clear        (peak_clear),
     .peaks             (peaks),
+    .peak_negatives    (peak_negatives),
     .result_valid      (result_valid),
     .result_sequence   (result_sequence),
     .write_banks       (write_banks),
@@ -451,7 +456,8 @@ module lce
       .out_index  (lane_result_index[lane]),
       .out_data   (result_data[lane]),
       .peak_clear (peak_clear),
-      .peak       (peaks[lane])
+      .peak       (peaks[lane]),
+      .peak_negative (peak_negatives[lane])
     );
   end
 

@@ -20,8 +20,9 @@ module lce_generator (
   output logic         done,
 
   // Highest set bit of the largest one's-complement tap magnitude of the
-  // filter, valid with done
+  // filter, and whether any tap is negative, valid with done
   output logic [14:0]  tap_peak,
+  output logic         tap_negative,
 
   // Spare spectrum bank
   output logic         tap_write,
@@ -346,10 +347,13 @@ module lce_generator (
 
   // The last tap is placed at the edge that raises done
   always_ff @(posedge gated_clk) begin
-    if (launch)
-      tap_peak <= '0;
-    else if (tap_valid)
-      tap_peak <= tap_peak | (tap_value[14:0] ^ {15{tap_value[15]}});
+    if (launch) begin
+      tap_peak     <= '0;
+      tap_negative <= 1'b0;
+    end else if (tap_valid) begin
+      tap_peak     <= tap_peak | (tap_value[14:0] ^ {15{tap_value[15]}});
+      tap_negative <= tap_negative | tap_value[15];
+    end
   end
 
 endmodule

@@ -32,10 +32,12 @@ module lce_lane
   output logic [31:0]       out_data,
 
   // Pass maximum. The highest set bit of peak is that of the largest
-  // magnitude since the clear, the output of the last advancing edge
-  // included.
+  // magnitude since the clear, and peak_negative tells whether any component
+  // since the clear was negative, the output of the last advancing edge
+  // included in both.
   input  logic              peak_clear,
-  output logic [14:0]       peak
+  output logic [14:0]       peak,
+  output logic              peak_negative
 );
 
   // ==========================================================================
@@ -235,6 +237,7 @@ module lce_lane
   logic [14:0] size_real;
   logic [14:0] size_imag;
   logic [14:0] size;
+  logic        sign;
   logic        seen;
   logic        clear;
 
@@ -250,6 +253,7 @@ module lce_lane
 
   always_ff @(posedge gated_clk) begin
     size  <= (size_real > size_imag) ? size_real : size_imag;
+    sign  <= out_data[15] | out_data[31];
     clear <= peak_clear;
   end
 
@@ -270,5 +274,23 @@ module lce_lane
   end
 
   assign peak = kept | candidate;
+
+  // A pass whose largest magnitude is 0 wrote only 0 and -1, and the
+  // sequencer tells the two apart by this flag
+  logic negative_q;
+  logic negative_kept;
+  logic negative_candidate;
+
+  assign negative_kept      = clear ? 1'b0 : negative_q;
+  assign negative_candidate = seen & sign;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n)
+      negative_q <= 1'b0;
+    else
+      negative_q <= negative_kept | negative_candidate;
+  end
+
+  assign peak_negative = negative_kept | negative_candidate;
 
 endmodule

@@ -16,6 +16,7 @@ module lce_sequencer
   input  logic                              generator_busy,
   input  logic                              generator_done,
   input  logic [14:0]                       generator_peak,
+  input  logic                              generator_negative,
 
   // Half records from the frame unit
   input  logic                              half_done,
@@ -53,6 +54,7 @@ module lce_sequencer
   output logic signed [4:0]                 lane_shift,
   output logic                              peak_clear,
   input  logic [LANES-1:0][14:0]            peaks,
+  input  logic [LANES-1:0]                  peak_negatives,
 
   // Lane results
   input  logic                              result_valid,
@@ -337,6 +339,7 @@ module lce_sequencer
   // ==========================================================================
 
   logic [14:0]       peak_any;
+  logic              negative_any;
   logic [3:0]        peak_top;
   logic [3:0]        target;
   logic [1:0][3:0]   spectrum_shift;
@@ -352,6 +355,8 @@ module lce_sequencer
       peak_any = peak_any | peaks[lane];
   end
 
+  assign negative_any = |peak_negatives;
+
   always_comb begin
     peak_top = 4'd0;
     for (int bit_index = 0; bit_index < 15; bit_index++)
@@ -361,6 +366,11 @@ module lce_sequencer
 
   // Stored bins keep one bit less headroom than the passes
   assign target = write_bins ? 4'd14 : 4'd13;
+
+  // A shift brings the largest magnitude to [2^target, 2^(target+1)). A block
+  // whose largest magnitude is 0 holds only 0 and -1: a -1 is shifted by
+  // target + 1 to -2^(target+1), and a block of zeros is not shifted
+  // (Cagayan-LCE Specification, section 3.6).
 
   // Normalizing shift of the taps in each spare bank, set as the generator
   // finishes them
@@ -377,7 +387,8 @@ module lce_sequencer
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++)
       if (generator_done & generator_bank == 1'(bank))
-        tap_shift[bank] <= generator_peak == '0 ? 4'd0 : TAP_TARGET - generator_top;
+        tap_shift[bank] <= generator_peak != '0 ? TAP_TARGET - generator_top :
+                           generator_negative ? TAP_TARGET + 4'd1 : 4'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -386,7 +397,8 @@ module lce_sequencer
     else if (start)
       lane_shift <= start_filter ? $signed({1'b0, tap_shift[filter_bank]}) : 5'sd0;
     else if (phase == TURN)
-      lane_shift <= peak_any == '0 ? 5'sd0 : $signed({1'b0, target} - {1'b0, peak_top});
+      lane_shift <= peak_any != '0 ? $signed({1'b0, target} - {1'b0, peak_top}) :
+                    negative_any   ? $signed({1'b0, target + 4'd1}) : 5'sd0;
   end
 
   always_ff @(posedge clk) begin

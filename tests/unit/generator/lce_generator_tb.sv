@@ -18,6 +18,7 @@ module lce_generator_tb;
   logic [31:0]  sizes    [1];
   logic [799:0] settings [MAX_FILTERS];
   logic [127:0] expected [MAX_FILTERS * WORDS];
+  logic [15:0]  flags    [MAX_FILTERS];
 
   string directory;
   int    filter_count;
@@ -32,6 +33,7 @@ module lce_generator_tb;
     filter_count = int'(sizes[0]);
     $readmemh({directory, "/settings.hex"}, settings, 0, filter_count - 1);
     $readmemh({directory, "/expected.hex"}, expected, 0, WORDS * filter_count - 1);
+    $readmemh({directory, "/flags.hex"}, flags, 0, filter_count - 1);
   end
 
   // ==========================================================================
@@ -48,6 +50,8 @@ module lce_generator_tb;
   logic [9:0]   count;
   logic         busy;
   logic         done;
+  logic [14:0]  tap_peak;
+  logic         tap_negative;
   logic         tap_write;
   logic [5:0]   tap_address;
   logic [127:0] tap_data;
@@ -65,6 +69,8 @@ module lce_generator_tb;
     .count          (count),
     .busy           (busy),
     .done           (done),
+    .tap_peak       (tap_peak),
+    .tap_negative   (tap_negative),
     .tap_write      (tap_write),
     .tap_address    (tap_address),
     .tap_data       (tap_data)
@@ -81,6 +87,13 @@ module lce_generator_tb;
     if (errors <= 10)
       $display("MISMATCH %s", message);
   endtask
+
+  function automatic int top_bit(input logic [14:0] value);
+    top_bit = -1;
+    for (int i = 0; i < 15; i++)
+      if (value[i])
+        top_bit = i;
+  endfunction
 
   // The descriptor inputs are only valid with start
   task automatic scramble();
@@ -142,6 +155,17 @@ module lce_generator_tb;
 
       if (done !== (tap_write && words == WORDS))
         fail($sformatf("filter %0d: done %0b with %0d words written", filter, done, words));
+
+      // The flags of the whole filter are valid with done, the last tap
+      // included
+      if (done === 1'b1) begin
+        if (tap_negative !== flags[filter][15])
+          fail($sformatf("filter %0d: tap_negative %0b, expected %0b", filter, tap_negative,
+                         flags[filter][15]));
+        if (top_bit(tap_peak) != top_bit(flags[filter][14:0]))
+          fail($sformatf("filter %0d: tap_peak %04h, largest magnitude %0d", filter, tap_peak,
+                         flags[filter][14:0]));
+      end
 
       if (done || words >= WORDS || cycles >= limit)
         break;

@@ -62,6 +62,22 @@ def filter_list(rng):
         projection = [rng.choice((-128, 127)) for _ in range(model.HIDDEN)]
         filters.append((hidden, projection, decay, 512))
 
+    # Taps of only 0 and -1, whose largest one's-complement magnitude is 0
+    # like that of a filter of zeros, and their neighbours. Unit 0 alone
+    # sees the constant feature (activation 1,407) or the tap index
+    # (activation 201 at tap 1), so P = -1 gives taps of -1 and P = -6 the
+    # taps 0 and -1, the -1 on the last tap, which meets done.
+    for weights, weight, count in (((1, 0, 0, 0, 0), -1, 1),
+                                   ((1, 0, 0, 0, 0), -1, 9),
+                                   ((0, 64, 0, 0, 0), -6, 2),
+                                   ((0, 64, 0, 0, 0), 6, 2),
+                                   ((1, 0, 0, 0, 0), 0, 8)):
+        hidden = [0] * WEIGHTS
+        hidden[:model.FEATURES] = weights
+        projection = [0] * model.HIDDEN
+        projection[0] = weight
+        filters.append((hidden, projection, 32767, count))
+
     # Largest weights, for the widest sums and projection
     for value in (-128, 127):
         hidden = [value] * WEIGHTS
@@ -108,6 +124,14 @@ def settings_word(hidden, projection, decay, count):
     return word
 
 
+def flags_word(taps, count):
+    """Whether a tap is negative (bit 15) and the largest one's-complement
+    tap magnitude (bits 14:0), as tap_negative and tap_peak give them."""
+    used = taps[:count]
+    negative = any(tap < 0 for tap in used)
+    return int(negative) << 15 | max(model.magnitude(tap) for tap in used)
+
+
 def tap_words(taps):
     words = []
     for word in range(WORDS):
@@ -128,6 +152,7 @@ def main():
 
     settings = []
     expected = []
+    flags = []
     tap_ties = 0
     window_ties = 0
     for hidden, projection, decay, count in filter_list(rng):
@@ -137,11 +162,13 @@ def main():
         window_ties += ties[1]
         settings.append(settings_word(hidden, projection, decay, count))
         expected.extend(tap_words(taps))
+        flags.append(flags_word(taps, count))
 
     files = {
         'sizes.hex': [len(settings)],
         'settings.hex': settings,
         'expected.hex': expected,
+        'flags.hex': flags,
     }
     for name, words in files.items():
         with open(os.path.join(arguments.out, name), 'w') as handle:
@@ -150,6 +177,8 @@ def main():
           f'{tap_ties} taps, {window_ties} windows')
     if tap_ties == 0 or window_ties == 0:
         sys.exit('the filters hold no tie in one of the roundings')
+    if not {0x8000, 0x0000, 0x0001} <= set(flags):
+        sys.exit('no filter of only 0 and -1, of zeros or of 0 and 1')
 
 
 if __name__ == '__main__':

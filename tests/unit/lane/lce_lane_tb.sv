@@ -66,6 +66,7 @@ module lce_lane_tb;
   logic [31:0] out_data;
   logic        peak_clear;
   logic [14:0] peak;
+  logic        peak_negative;
 
   real period_ns;
 
@@ -76,24 +77,25 @@ module lce_lane_tb;
   end
 
   lce_lane dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .advance    (advance),
-    .in_valid   (in_valid),
-    .in_first   (in_first),
-    .in_line    (in_line),
-    .in_data    (in_data),
-    .inverse    (inverse),
-    .mult_mode  (mult_mode),
-    .shift      (shift),
-    .weight     (weight),
-    .out_valid  (out_valid),
-    .out_line   (out_line),
-    .out_index  (out_index),
-    .out_data   (out_data),
-    .peak_clear (peak_clear),
-    .peak       (peak)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .advance       (advance),
+    .in_valid      (in_valid),
+    .in_first      (in_first),
+    .in_line       (in_line),
+    .in_data       (in_data),
+    .inverse       (inverse),
+    .mult_mode     (mult_mode),
+    .shift         (shift),
+    .weight        (weight),
+    .out_valid     (out_valid),
+    .out_line      (out_line),
+    .out_index     (out_index),
+    .out_data      (out_data),
+    .peak_clear    (peak_clear),
+    .peak          (peak),
+    .peak_negative (peak_negative)
   );
 
   // ==========================================================================
@@ -104,8 +106,22 @@ module lce_lane_tb;
     reverse = {value[0], value[1], value[2], value[3], value[4]};
   endfunction
 
+  function automatic int top_bit(input logic [14:0] value);
+    top_bit = -1;
+    for (int i = 0; i < 15; i++)
+      if (value[i])
+        top_bit = i;
+  endfunction
+
   int errors   = 0;
   int received = 0;
+
+  // The pass being sent, and the output count at its end
+  int          pass_index   = -1;
+  int          pass_stop    = 0;
+  logic [63:0] pass_setting = '0;
+  bit          pass_ended   = 1'b0;
+  int          pass_reads   = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -127,6 +143,24 @@ module lce_lane_tb;
           fail($sformatf("output %0d data %08h, expected %08h", received, out_data, expected[received]));
       end
       received++;
+      if (received == pass_stop)
+        pass_ended = 1'b1;
+    end
+  end
+
+  // The sequencer reads the flags in the cycle after a pass's last result,
+  // before the next advancing edge takes that result into the registers.
+  // Here peak carries the highest set bit of the largest magnitude only.
+  always @(negedge clk) begin
+    if (pass_ended) begin
+      pass_ended = 1'b0;
+      pass_reads++;
+      if (top_bit(peak) != top_bit(pass_setting[30:16]))
+        fail($sformatf("pass %0d peak %04h after the last result, largest %0d", pass_index, peak,
+                       pass_setting[30:16]));
+      if (peak_negative !== pass_setting[31])
+        fail($sformatf("pass %0d peak_negative %0b after the last result, expected %0b",
+                       pass_index, peak_negative, pass_setting[31]));
     end
   end
 
@@ -197,7 +231,7 @@ module lce_lane_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    if (out_valid !== 1'b0 || peak !== 15'd0)
+    if (out_valid !== 1'b0 || peak !== 15'd0 || peak_negative !== 1'b0)
       fail("lane not cleared by a reset with advance low");
 
     line_base = 0;
@@ -219,6 +253,9 @@ module lce_lane_tb;
       inverse   = setting[0];
       mult_mode = setting[2:1];
       shift     = setting[7:3];
+      pass_index   = p;
+      pass_setting = setting;
+      pass_stop    = start + count;
 
       while (received < start + count) begin
         logic step;
@@ -252,6 +289,8 @@ module lce_lane_tb;
       @(negedge clk);
       if (peak !== setting[30:16])
         fail($sformatf("pass %0d peak %0d, expected %0d", p, peak, setting[30:16]));
+      if (peak_negative !== setting[31])
+        fail($sformatf("pass %0d peak_negative %0b, expected %0b", p, peak_negative, setting[31]));
       line_base += count / 32;
       word_base += count;
       flush($urandom_range(40));
@@ -262,10 +301,11 @@ module lce_lane_tb;
 
     $display("FIGURE cycles %0d", cycles);
     $display("lane: %0d passes, %0d outputs, %0d advancing cycles, stall %0d%%", pass_count, received, advances, stall);
-    if (errors == 0 && received == 32 * line_count)
+    if (errors == 0 && received == 32 * line_count && pass_reads == pass_count)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d errors, %0d of %0d outputs", errors, received, 32 * line_count);
+      $display("BENCH FAIL %0d errors, %0d of %0d outputs, flags read after %0d of %0d passes",
+               errors, received, 32 * line_count, pass_reads, pass_count);
     $finish;
   end
 

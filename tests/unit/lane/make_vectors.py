@@ -176,6 +176,24 @@ def pack(value):
     return ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
 
 
+def pass_word(settings, line_count, outputs, clear_at):
+    """Word of a pass: inverse (bit 0), mode (2:1), shift (7:3), line count
+    (15:8), expected peak (30:16) and peak_negative (31), second clear (41:32).
+
+    Both flags cover the outputs from the clear on: peak is the largest
+    one's-complement magnitude and peak_negative tells whether a real or
+    imaginary component is negative.
+    """
+    inverse, mode, shift = settings
+    kept = outputs[clear_at:]
+    peak = max(max(model.magnitude(real), model.magnitude(imag))
+               for real, imag in kept)
+    negative = any(real < 0 or imag < 0 for real, imag in kept)
+    word = inverse | (mode << 1) | ((shift & 0x1F) << 3)
+    word |= line_count << 8 | peak << 16 | int(negative) << 31
+    return word | clear_at << 32
+
+
 # ----------------------------------------------------------------------------
 # Passes
 # ----------------------------------------------------------------------------
@@ -187,6 +205,124 @@ def pass_list(rng):
     passes = [(setting, rng.randint(1, 5)) for setting in settings]
     passes.append(((0, 1, 0), 32))
     passes.append(((1, 2, -1), 32))
+    return passes
+
+
+# ----------------------------------------------------------------------------
+# Passes of only 0 and -1
+# ----------------------------------------------------------------------------
+
+# The one's-complement magnitude of -1 is 0, so a pass that writes only 0
+# and -1 has the peak of a pass of zeros, and only peak_negative tells them
+# apart (Cagayan-LCE Specification, section 3.6).
+
+MINUS_ONES = ((-1, 0), (0, -1), (-1, -1))
+
+
+def complex_line(rng, inverse):
+    while True:
+        samples = [(rng.randint(-(1 << 14), 1 << 14),
+                    rng.randint(-(1 << 14), 1 << 14)) for _ in range(POINTS)]
+        if representable(samples, inverse):
+            return samples
+
+
+def weight_for(rng, value, target):
+    """A small weight whose product with value rounds to target, or None."""
+    found = [(real, imag) for real in range(-64, 65)
+             for imag in range(-64, 65)
+             if model.cmul(value, (real, imag)) == target]
+    return rng.choice(found) if found else None
+
+
+def marked_rows(rng, settings, line_count, marks):
+    """Lines whose weighted outputs are 0 except the marked ones.
+
+    marks maps an output of the pass to the value that it must take.
+    """
+    inverse, mode, shift = settings
+    assert mode == 2 and shift == 0
+    rows = []
+    for row in range(line_count):
+        line = rng.randrange(POINTS)
+        while True:
+            samples = complex_line(rng, bool(inverse))
+            spectrum = model.kernel(samples, bool(inverse))
+            weights = [(0, 0)] * POINTS
+            for position in range(POINTS):
+                target = marks.get(POINTS * row + position)
+                if target is not None:
+                    weights[position] = weight_for(rng, spectrum[position],
+                                                   target)
+            if None not in weights:
+                break
+        rows.append((line, samples, weights))
+    return rows
+
+
+def sign_passes(rng):
+    """Passes of 0 and -1, of zeros, and of no negative component.
+
+    Each is settings, (line, samples, weights) for each line, and the
+    place of the second clear (0 for none).
+    """
+    passes = []
+
+    # Constant lines of -1 give -1 at X[0] and 0 elsewhere, with no weight
+    # and with the twiddles of line * 0
+    for settings in ((0, 0, 0), (1, 1, 0)):
+        rows = []
+        for value in MINUS_ONES + ((0, 0),):
+            rows.append((rng.randrange(POINTS), [value] * POINTS,
+                         [random_weight(rng) for _ in range(POINTS)]))
+        rng.shuffle(rows)
+        passes.append((settings, rows, 0))
+
+    # Zeros only, after a pass whose flag is set
+    rows = [(rng.randrange(POINTS), [(0, 0)] * POINTS,
+             [random_weight(rng) for _ in range(POINTS)]) for _ in range(3)]
+    passes.append(((1, 1, 0), rows, 0))
+
+    # A -1 on the pass's last output alone, which the flag read in the
+    # cycle after it holds only through the output's registered sign
+    last = 3 * POINTS - 1
+    passes.append(((0, 2, 0), marked_rows(rng, (0, 2, 0), 3,
+                                          {last: rng.choice(MINUS_ONES)}), 0))
+
+    # A -1 on the output before the second clear, which the clear drops,
+    # then one on the output that carries the clear, which counts
+    clear_at = rng.randrange(1, 3 * POINTS)
+    passes.append(((1, 2, 0), marked_rows(rng, (1, 2, 0), 3,
+                                          {clear_at - 1: (0, -1)}), clear_at))
+    clear_at = rng.randrange(1, 2 * POINTS)
+    passes.append(((0, 2, 0), marked_rows(rng, (0, 2, 0), 2,
+                                          {clear_at: (-1, 0)}), clear_at))
+
+    # A peak above 0 with no negative component: each weight is the
+    # conjugate of the kernel output, which leaves |X|^2 / 2^15 and 0
+    rows = []
+    for _ in range(3):
+        samples = complex_line(rng, True)
+        spectrum = model.kernel(samples, True)
+        weights = [(real, -imag) for real, imag in spectrum]
+        rows.append((rng.randrange(POINTS), samples, weights))
+    passes.append(((1, 2, 0), rows, 0))
+
+    # Each pass must hold what its comment says
+    expected = [(True, True), (True, True), (False, True), (True, True),
+                (False, True), (True, True), (False, False)]
+    for (settings, rows, clear_at), (negative, small) in zip(passes, expected):
+        outputs = [value for line, samples, weights in rows
+                   for value in line_results(samples, line, weights, settings)]
+        kept = [part for value in outputs[clear_at:] for part in value]
+        parts = {part for value in outputs for part in value}
+        if any(part < 0 for part in kept) != negative:
+            raise AssertionError(f'sign pass {settings}: negative is not '
+                                 f'{negative}')
+        if small and not parts <= {0, -1}:
+            raise AssertionError(f'sign pass {settings}: parts {parts}')
+        if not small and min(parts) < 0:
+            raise AssertionError(f'sign pass {settings}: negative part')
     return passes
 
 
@@ -235,12 +371,18 @@ def main():
             clear_at = rng.randrange(len(outputs))
         elif sizes.index(max(sizes)) + 1 < len(outputs):
             clear_at = sizes.index(max(sizes)) + 1
-        peak = 0
-        for real, imag in outputs[clear_at:]:
-            peak = max(peak, model.magnitude(real), model.magnitude(imag))
-        word = inverse | (mode << 1) | ((shift & 0x1F) << 3)
-        word |= len(lines) << 8 | peak << 16 | clear_at << 32
-        pass_words.append(word)
+        pass_words.append(pass_word(settings, len(lines), outputs, clear_at))
+
+    for settings, rows, clear_at in sign_passes(rng):
+        outputs = []
+        for line, samples, weights in rows:
+            results = line_results(samples, line, weights, settings)
+            line_words.append(line)
+            sample_words.extend(pack(value) for value in samples)
+            weight_words.extend(pack(value) for value in weights)
+            expected_words.extend(pack(value) for value in results)
+            outputs.extend(results)
+        pass_words.append(pass_word(settings, len(rows), outputs, clear_at))
 
     files = {
         'sizes.hex': [len(pass_words), len(line_words)],

@@ -9,8 +9,9 @@ Cagayan-LCE Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11 came
 from that review, and R12 to R16 from a second reading of the plan once the
-interface had been settled. R17 came from simulation of small generated
-filters after layout, and changed the arithmetic of the filter transform.
+interface had been settled. R17 and R18 came from simulation of small
+generated filters after layout, and changed the arithmetic of the filter
+transform and of the block shifts.
 Each finding except R11 led to the fix shown.
 
 The findings are listed in the following table with the test or run that
@@ -110,4 +111,9 @@ covers each.
 |     | raw taps, and its five halvings rounded      |          | before pass 1, and the shift is carried  | test=block_float, and    |
 |     | every tap below 16 to zero. A filter of one  |          | in the spectrum exponent.                | model/accuracy_sweep.py  |
 |     | tap h[0] = 16 gave all-zero results.         |          |                                          |                          |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------+
+| R18 | A filter whose only non-zero taps are -1     | serious  | A block whose largest magnitude is 0     | tb/lce_tb.sv, run        |
+|     | has the one's-complement maximum 0 of a      |          | and which holds a -1 is shifted by       | test=block_float, and    |
+|     | filter of zeros, was not shifted, and gave   |          | T + 1, in the taps, the frame passes     | the lane and generator   |
+|     | all-zero results.                            |          | and the read shift alike.                | unit benches             |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -307,7 +307,10 @@ block of values to the target T is
     s = 0                     when every value is 0
 
 A block with M = 0 holds only 0 and -1, and T + 1 brings a -1 to -2^(T+1),
-whose one's-complement magnitude lies in [2^T, 2^(T+1)). Before passes 2, 3
+whose one's-complement magnitude lies in [2^T, 2^(T+1)). Among the passes,
+only pass 2 of a frame can write such a block from inputs that are not all
+zero, when the frame's spectrum lies in the filter's nulls. Every other pass
+starts from a block whose largest component is at least 2^13. Before passes 2, 3
 and 4 the lanes shift their inputs by s with T = 13 and the block that the
 previous pass wrote. The range of s is -1 to 14. A left shift needs no
 rounding, and s = -1 is an arithmetic right shift by one, rounded half to

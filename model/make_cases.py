@@ -815,13 +815,63 @@ def minus_one_taps():
 
 
 # ============================================================================
+# Pass of -1
+# ============================================================================
+
+def minus_one_pass():
+    weights = [32] + [0] * (model.HIDDEN * model.FEATURES - 1)
+    case = Case('minus_one_pass', weights)
+    samples = 4 * 2 * FRAME_BEATS
+    pattern = [bf16(value) for value in (1.0, -2.0 ** -10, -1.0, 0.0)]
+    ones = [ONE] * samples
+
+    # Four taps of 16 null bins 256, 512 and 768, which hold all of the
+    # period-4 samples but a DC of -2^-12. Pass 2 of frame 1 then writes a
+    # lone -1, so its block shift decides every output of that frame.
+    channel = Channel('period-4 samples on the nulls of four taps of 16',
+                      model.Descriptor([1] + [0] * (model.HIDDEN - 1),
+                                       0x7FFF, 4),
+                      pattern * (samples // len(pattern)), ones, ones,
+                      weights)
+    case.add_segment([channel])
+
+    frames = channel.result.frames
+    shift, largest = frames[1].shifts[1], frames[1].maxima[1]
+    if (shift, largest) != (14, 0):
+        raise AssertionError(f'minus_one_pass: frame 1 pass-2 shift {shift} '
+                             f'and maximum {largest}, not 14 and 0')
+
+    # No SNR floor, because most of frame 0 falls in the nulls
+    reference = model.reference_channel(channel.descriptor, channel.v,
+                                        channel.x1, channel.x2, weights)
+    outputs = channel.result.outputs
+    words = outputs[model.HALF:]
+    values = [model.bf16_to_float(word) for word in words]
+    if values != list(reference[model.HALF:]):
+        raise AssertionError('minus_one_pass: frame 1 outputs differ from '
+                             'the floating-point convolution')
+    first = model.snr_db(outputs[:model.HALF], reference[:model.HALF])
+
+    for index, frame in enumerate(frames):
+        case.notes.append(f'frame {index}: shifts {frame.shifts}, pass '
+                          f'maxima {frame.maxima}, output exponent '
+                          f'{frame.exponent}')
+    case.notes.append(f'frame 0 outputs {first:.1f} dB against the '
+                      'floating-point convolution')
+    found = ' '.join(f'{word:04x}' for word in sorted(set(words)))
+    case.notes.append(f'frame 1 outputs all {found}, equal to the '
+                      'floating-point convolution')
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
     builders = [workload, stalls, core_reset, cfg_reset, edges, registers,
                 special, snr, peak_last, peak_bins, small_taps,
-                minus_one_taps]
+                minus_one_taps, minus_one_pass]
     wanted = set(sys.argv[1:])
     for builder in builders:
         if wanted and builder.__name__ not in wanted:

@@ -1040,10 +1040,12 @@ module lce_tb;
   endtask
 
   // Pass maxima held by the last result a lane writes, filters of small
-  // taps and a filter whose only tap is -1. Each case programs its own
-  // weights, so each starts from a reset.
+  // taps, a filter whose only tap is -1 and a frame pass that writes only
+  // 0 and -1. Each case programs its own weights, so each starts from a
+  // reset.
   task automatic test_block_float();
-    string names[4] = '{"peak_last", "peak_bins", "small_taps", "minus_one_taps"};
+    string names[5] = '{"peak_last", "peak_bins", "small_taps", "minus_one_taps",
+                        "minus_one_pass"};
     foreach (names[index]) begin
       load_case(names[index]);
       restart_streams();

@@ -306,21 +306,22 @@ block of values to the target T is
     s = T + 1                 when M = 0 and some value is negative
     s = 0                     when every value is 0
 
-A block with M = 0 holds only 0 and -1, and T + 1 brings a -1 to -2^(T+1),
-whose one's-complement magnitude lies in [2^T, 2^(T+1)). Among the passes,
-only pass 2 of a frame can write such a block from inputs that are not all
-zero, when the frame's spectrum lies in the filter's nulls. Every other pass
-starts from a block whose largest component is at least 2^13. Before passes 2, 3
-and 4 the lanes shift their inputs by s with T = 13 and the block that the
-previous pass wrote. The range of s is -1 to 14. A left shift needs no
-rounding, and s = -1 is an arithmetic right shift by one, rounded half to
-even.
+Before passes 2, 3 and 4 the lanes shift their inputs by s with T = 13, for
+the block that the previous pass wrote. The range of s is -1 to 14. A left
+shift needs no rounding, and s = -1 is an arithmetic right shift by one,
+rounded half to even.
 
 The shift brings the largest component to [2^13, 2^14) and leaves one guard
 bit. The complex magnitude of an input is then below 2^14 · √2 (23,170), and
 the halving kernel keeps it there, so no component can overflow in passes 2
 to 4. A spectrum bin may have a magnitude up to √2, so the pass-2 product can
 reach the 16-bit limit, where the multiplier saturates.
+
+A block with M = 0 holds only 0 and -1, and T + 1 brings a -1 to -2^(T+1),
+whose one's-complement magnitude lies in [2^T, 2^(T+1)). Among the passes,
+only pass 2 of a frame can write such a block from inputs that are not all
+zero, when the frame's spectrum lies in the filter's nulls. Every other pass
+starts from a block whose largest component is at least 2^13.
 
 The frame exponent follows the passes. It starts at E - 141, gains 5 for each
 pass (the kernel's five halvings), loses s at each shift, and gains the

@@ -309,13 +309,21 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
   do since 533d2d8. The four-state reset check compiles those three files with
   the arrays declared unpacked (`tests/reset4/unpacked.patch`, declarations
   only).
-- Two control mutants survive the testbench: mutant 108 (`u_sequencer.armed`
-  armed outside pass 0) and mutant 109 (the frame unit's beat-1 wait
-  ignored). No bench run shows either at an output. Reading the RTL suggests
-  that neither can change an output, since `permit` is always 1 outside
-  pass 0 and the skid buffer's full condition already holds `in_tready` low,
-  but no proof of this is in the repository, and no test was found that
-  catches either mutant.
+- The block shift of a block of 0 and -1 is tested in the taps (case
+  `minus_one_taps`) and in pass 2 of a frame (case `minus_one_pass`), where
+  the -1 lies on line 0, which lane 0 writes. A sequencer that read only
+  lane 0's flag would pass every bench run, and the same rule in the filter
+  transform's passes and read shift is reached by no case, since those
+  passes start from normalized taps (Cagayan-LCE Specification, section
+  3.6).
+- One control mutant survives the testbench at 20ed8d8: mutant 109
+  (`u_sequencer.armed` armed outside pass 0, `make ci`). The draw of release
+  1.2 also left the frame unit's beat-1 wait ignored (`u_frame_unit.accepted`
+  stuck at 1), which the present draw does not pick. No bench run shows
+  either at an output. Reading the RTL suggests that neither can change an
+  output, since `permit` is always 1 outside pass 0 and the skid buffer's
+  full condition already holds `in_tready` low, but no proof of this is in
+  the repository, and no test was found that catches either.
 - The Liberty models sit 0.4 to 1.8 ps on the pessimistic side of the
   flat block in the views checks of runs 16 and 22 only through their 2 ps
   guard band; without it they read up to 1.6 ps optimistic. A parent whose port nets or clock slews lie far from those

@@ -23,13 +23,13 @@ Die      219.024 x 157.680    (0, 0)
 Core     214.704 x 153.360    (2.16, 2.16)
 =======  ===================  ======================
 
-Figures of the implementation are taken from run 22, the sign-off run of
-release 1.2, and each table names the run that gave them. The outline and the
-macro places of release 1.2 are those of release 1.1. Its pins lie on the
-same edges and in the same regions, but the flow placed them again with the
-new RTL, so 287 of the 375 pins of ``views/lce.lef`` moved along their edge,
-by 1.8 um at the median and 19.0 um at most (``scan_out[4]``), and a parent
-must take the abstract of release 1.2. The SRAM macros have
+Figures of the implementation are taken from run 23, the sign-off run of
+release 1.3, and each table names the run that gave them. The outline and the
+macro places of release 1.3 are those of release 1.2. Every pin keeps its
+edge, layer and region, but the flow placed the pins again with the new RTL,
+so 280 of the 375 pins of ``views/lce.lef`` moved along their edge, by 3.1 um
+at the median and 13.9 um at most (``cfg_wdata[26]``). The supply pins did
+not move. A parent must take the abstract of release 1.3. The SRAM macros have
 typical-only Liberty models, which the SDC derates by 10 percent. Every timing
 figure of a path through a macro is therefore an estimate, and so are the SRAM
 power and the IR drop.
@@ -39,19 +39,20 @@ power and the IR drop.
 
 Signals are routed on M1 to M7. Every signal pin is a 0.024 x 0.084 um shape
 at the die edge, on M4 on the west and east edges and on M5 on the north and
-south edges. The LEF abstract of run 14 places the pins as in the following
-table, which gives the extent of each group along its edge.
+south edges. The LEF abstract of run 23 places the pins as in the following
+table, which gives the extent of each group along its edge, between pin
+centres.
 
 =====  =====  ====  =============================================  ==========================
-Edge   Layer  Pins  Ports                                          Extent, run 14 (um)
+Edge   Layer  Pins  Ports                                          Extent, run 23 (um)
 =====  =====  ====  =============================================  ==========================
 west   M4     132   ``in_*``                                       y = 46.188 to 58.764
 east   M4     67    ``x2_*``                                       y = 78.924 to 85.260
-east   M4     67    ``out_*``                                      y = 11.340 to 32.748
-north  M5     85    ``cfg_clk``, ``cfg_rst_n`` and the other       x = 61.452 to 75.276
+east   M4     67    ``out_*``                                      y = 9.804 to 37.644
+north  M5     85    ``cfg_clk``, ``cfg_rst_n`` and the other       x = 57.132 to 74.220
                     ``cfg_*`` ports
 south  M5     1     ``clk``                                        x = 108.588
-south  M5     21    ``rst_n``, ``scan_en``, ``test_mode``,         x = 18.924 to 74.412
+south  M5     21    ``rst_n``, ``scan_en``, ``test_mode``,         x = 18.924 to 73.740
                     ``scan_in[8:0]``, ``scan_out[8:0]``
 =====  =====  ====  =============================================  ==========================
 
@@ -113,20 +114,20 @@ block's registers. Because the block's own insertion delay is limited to
 difference ahead of the ``clk`` pin.
 
 The following table gives the insertion delay and the mean arrival at each
-corner for which run 22 has a figure.
+corner for which run 23 has a figure.
 
 =============================================  =================  =========  =================
-Figure, run 22                                 SS                 TT         FF
+Figure, run 23                                 SS                 TT         FF
 =============================================  =================  =========  =================
-Worst insertion, every register and SRAM       317.0 ps           no figure  209.8 ps
+Worst insertion, every register and SRAM       329.6 ps           no figure  220.3 ps
 clock pin of both clocks
-Mean insertion, the same pins                  272.9 ps           no figure  173.3 ps
-Mean arrival of ``clk`` at its registers       254.4 ps           193.5 ps   161.9 ps
-Mean arrival of ``cfg_clk`` at its registers   111.6 ps           78.7 ps    61.2 ps
-Largest offset of a ``clk`` port register      18.5 ps            18.3 ps    18.6 ps
+Mean insertion, the same pins                  289.7 ps           no figure  186.1 ps
+Mean arrival of ``clk`` at its registers       270.2 ps           206.8 ps   173.9 ps
+Mean arrival of ``cfg_clk`` at its registers   111.5 ps           78.9 ps    61.5 ps
+Largest offset of a ``clk`` port register      29.3 ps            22.6 ps    19.4 ps
 from that mean (limit 50 ps)
-Liberty clock-tree path of ``clk``             193.3 to 244.0 ps  no model   133.4 to 165.6 ps
-Liberty clock-tree path of ``cfg_clk``         61.1 to 87.2 ps    no model   40.2 to 55.8 ps
+Liberty clock-tree path of ``clk``             209.6 to 259.2 ps  no model   145.6 to 177.8 ps
+Liberty clock-tree path of ``cfg_clk``         61.4 to 88.0 ps    no model   40.7 to 56.5 ps
 =============================================  =================  =========  =================
 
 The insertion rows come from the project's insertion check, which runs at SS
@@ -135,7 +136,7 @@ the sign-off clock check. The Liberty rows span the early and late
 clock-tree path arcs of the timing models (section 8.1) over their clock-pin
 slews of 10 ps to 100 ps. These arcs give the arrival at the register that
 the port budgets refer to, from an ideal edge at the clock pin, and not the
-worst insertion, so they lie below the insertion rows.
+worst insertion, so their rise arcs lie below the insertion rows.
 
 3 Resets
 ========
@@ -268,19 +269,19 @@ The block keeps at least 10 ps of hold slack at FF, in both modes, on every
 path from an input port and on every path to an output port, the two resets
 aside. A parent's flat timing reads the hold of a port path a few picoseconds
 worse than the block alone, and this margin covers the difference. The worst
-port-path hold at FF in run 22, for each group of ports, is given in the
+port-path hold at FF in run 23, for each group of ports, is given in the
 following table. The figures are timed by ``scripts/check_port_hold.sh`` with
 sign-off's extraction and its resolved constraints, and they are equal in
 ``func`` and ``shift``.
 
 =========  ====================  ==================================================
-Ports      Worst hold, run 22    Path
+Ports      Worst hold, run 23    Path
 =========  ====================  ==================================================
-``in_*``   +23.4 ps              from ``in_tvalid``
-``x2_*``   +31.8 ps              from ``x2_tvalid``
-``out_*``  +22.0 ps              from ``out_tready``
-``cfg_*``  +27.3 ps              from ``cfg_wdata[1]``
-scan       +20.5 ps              from ``scan_in[5]`` to the first flop of chain 5
+``in_*``   +29.8 ps              from ``in_tvalid``
+``x2_*``   +37.3 ps              from ``x2_tvalid``
+``out_*``  +32.4 ps              from ``out_tready``
+``cfg_*``  +33.8 ps              from ``cfg_wdata[21]``
+scan       +44.2 ps              from ``scan_in[5]`` to the first flop of chain 5
 =========  ====================  ==================================================
 
 After the clock tree the flow repairs these paths against minimum external
@@ -315,20 +316,21 @@ The SRAMs are not tested through the chains, because their enables are forced
 off in ``shift``. The block is timed in ``func`` and ``shift`` only, so capture
 with ``test_mode`` at 1 and ``scan_en`` at 0 has no timing of its own.
 
-The chains of run 22 are listed in the following table. Each scan flop drives
+The chains of run 23 are listed in the following table. Each scan flop drives
 the chain from its QN output, so a chain of odd length delivers every bit
-inverted at its ``scan_out``.
+inverted at its ``scan_out``. All nine chains of run 23 have an odd length,
+and every ``scan_out`` gives the inverse of the bit shifted in.
 
 =====  ===========  ===============  ================  ==============  ===============
-Chain  Clock        Input            Output            Flops, run 22   Bit at output
+Chain  Clock        Input            Output            Flops, run 23   Bit at output
 =====  ===========  ===============  ================  ==============  ===============
-0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,424           true
-1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,424           true
+0      ``clk``      ``scan_in[0]``   ``scan_out[0]``   1,425           inverted
+1      ``clk``      ``scan_in[1]``   ``scan_out[1]``   1,425           inverted
 2      ``clk``      ``scan_in[2]``   ``scan_out[2]``   1,425           inverted
-3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   1,424           true
-4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   1,424           true
+3      ``clk``      ``scan_in[3]``   ``scan_out[3]``   1,425           inverted
+4      ``clk``      ``scan_in[4]``   ``scan_out[4]``   1,425           inverted
 5      ``clk``      ``scan_in[5]``   ``scan_out[5]``   1,425           inverted
-6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   1,424           true
+6      ``clk``      ``scan_in[6]``   ``scan_out[6]``   1,425           inverted
 7      ``clk``      ``scan_in[7]``   ``scan_out[7]``   1,425           inverted
 8      ``cfg_clk``  ``scan_in[8]``   ``scan_out[8]``   89              inverted
 =====  ===========  ===============  ================  ==============  ===============
@@ -345,16 +347,16 @@ a simulation without cell delays, so glitch power is left out. The result is
 given in the following table.
 
 =================================================  ========
-Figure                                             Run 22
+Figure                                             Run 23
 =================================================  ========
 Total power at TT                                  94.6 mW
 SRAMs, in the sign-off power figure                58.5 mW
 Supply current at 0.70 V, from the total           135 mA
 =================================================  ========
 
-Release 1.0.1 drew 100.5 mW (run 14) and release 1.1 94.7 mW (run 19b).
-The split by group and unit is in the
-power breakdowns of the run records.
+Release 1.0.1 drew 100.5 mW (run 14), release 1.1 94.7 mW (run 19b) and
+release 1.2 94.6 mW (run 22). The split by group and unit is in the power
+breakdowns of the run records.
 
 6.2 IR drop
 -----------
@@ -367,7 +369,7 @@ cells with the parent's drop included, the parent's grid is left the share in
 the last column of the following table.
 
 =======  ===========================  ======  =========================
-Rail     Block's own drop, run 22     Limit   Left to the parent's grid
+Rail     Block's own drop, run 23     Limit   Left to the parent's grid
 =======  ===========================  ======  =========================
 ``VDD``  1.46 %                       2 %     0.54 % (3.8 mV)
 ``VSS``  1.42 %                       2 %     0.58 % (4.1 mV)
@@ -517,51 +519,51 @@ cells, and compares the worst slack of each group of ports with the flat
 block's at the same corner and mode. The model's slack must be at most 2 ps
 above the flat block's and at most 10 ps below it. The following table gives
 the flat slack and the difference, model minus flat, for all 80 pairs of run
-22, in ps.
+23, in ps.
 
 ======  ================  =====  ==========  ==========  ===========  ==========
 Corner  Ports             Check  Flat, func  Difference  Flat, shift  Difference
 ======  ================  =====  ==========  ==========  ===========  ==========
-SS      ``in`` inputs     setup  72.1        -0.8        6,522.1      -0.8
-SS      ``in`` inputs     hold   63.2        -1.5        63.2         -1.5
-SS      ``in`` outputs    setup  205.8       -0.6        6,750.7      -1.6
-SS      ``in`` outputs    hold   174.0       -1.2        174.0        -1.2
-SS      ``x2`` inputs     setup  54.1        -0.8        6,454.1      -0.8
-SS      ``x2`` inputs     hold   105.5       -1.5        105.5        -1.5
-SS      ``x2`` outputs    setup  157.2       -0.6        6,760.5      -1.6
-SS      ``x2`` outputs    hold   164.5       -1.2        164.5        -1.2
-SS      ``out`` inputs    setup  36.2        -0.7        6,536.2      -0.7
-SS      ``out`` inputs    hold   79.3        -1.5        79.3         -1.5
-SS      ``out`` outputs   setup  102.7       -1.2        6,738.9      -1.6
-SS      ``out`` outputs   hold   123.2       -1.2        123.2        -1.2
-SS      ``cfg`` inputs    setup  1,628.9     -0.4        6,628.9      -0.4
-SS      ``cfg`` inputs    hold   73.7        -1.7        73.7         -1.7
-SS      ``cfg`` outputs   setup  1,643.1     -1.5        6,644.9      -1.6
-SS      ``cfg`` outputs   hold   116.5       -1.2        116.5        -1.2
-SS      ``scan`` inputs   setup  200.7       -0.4        6,668.8      -0.5
-SS      ``scan`` inputs   hold   52.2        -1.7        52.2         -1.7
-SS      ``scan`` outputs  setup  143.9       -1.6        6,564.0      -1.6
-SS      ``scan`` outputs  hold   114.7       -1.2        114.7        -1.2
-FF      ``in`` inputs     setup  254.4       -1.8        6,704.4      -1.8
-FF      ``in`` inputs     hold   21.3        -1.6        21.3         -1.6
-FF      ``in`` outputs    setup  356.7       -1.6        6,862.6      -1.7
-FF      ``in`` outputs    hold   85.8        -1.8        85.8         -1.8
-FF      ``x2`` inputs     setup  288.9       -1.6        6,688.9      -1.6
-FF      ``x2`` inputs     hold   29.7        -1.5        29.7         -1.5
-FF      ``x2`` outputs    setup  355.8       -1.4        6,862.9      -1.7
-FF      ``x2`` outputs    hold   83.0        -1.8        83.0         -1.8
-FF      ``out`` inputs    setup  214.2       -1.6        6,714.2      -1.6
-FF      ``out`` inputs    hold   19.9        -1.7        19.9         -1.7
-FF      ``out`` outputs   setup  258.3       -1.6        6,853.7      -1.7
-FF      ``out`` outputs   hold   65.7        -1.8        65.7         -1.8
-FF      ``cfg`` inputs    setup  1,762.7     -1.5        6,762.7      -1.5
-FF      ``cfg`` inputs    hold   27.4        -1.7        27.4         -1.7
-FF      ``cfg`` outputs   setup  1,766.0     -1.7        6,770.5      -1.7
-FF      ``cfg`` outputs   hold   54.3        -1.8        54.3         -1.8
-FF      ``scan`` inputs   setup  338.2       -1.5        6,775.1      -1.6
-FF      ``scan`` inputs   hold   18.4        -1.7        18.4         -1.7
-FF      ``scan`` outputs  setup  293.9       -1.7        6,715.4      -1.7
-FF      ``scan`` outputs  hold   52.3        -1.8        52.3         -1.8
+SS      ``in`` inputs     setup  54.1        -0.8        6,504.1      -0.8
+SS      ``in`` inputs     hold   83.2        -1.6        83.2         -1.6
+SS      ``in`` outputs    setup  235.5       -0.9        6,755.1      -1.6
+SS      ``in`` outputs    hold   175.1       -1.2        175.1        -1.2
+SS      ``x2`` inputs     setup  67.7        -0.5        6,467.7      -0.5
+SS      ``x2`` inputs     hold   111.7       -1.7        111.7        -1.7
+SS      ``x2`` outputs    setup  239.0       -0.8        6,771.4      -1.6
+SS      ``x2`` outputs    hold   160.7       -1.2        160.7        -1.2
+SS      ``out`` inputs    setup  52.2        -0.9        6,552.2      -0.9
+SS      ``out`` inputs    hold   89.9        -1.5        89.9         -1.5
+SS      ``out`` outputs   setup  108.1       -1.5        6,742.4      -1.6
+SS      ``out`` outputs   hold   117.2       -1.2        117.2        -1.2
+SS      ``cfg`` inputs    setup  1,620.1     -0.4        6,620.1      -0.4
+SS      ``cfg`` inputs    hold   91.2        -1.7        91.2         -1.7
+SS      ``cfg`` outputs   setup  1,641.6     -1.6        6,656.5      -1.6
+SS      ``cfg`` outputs   hold   116.6       -1.2        116.6        -1.2
+SS      ``scan`` inputs   setup  143.9       -0.5        6,643.9      -0.5
+SS      ``scan`` inputs   hold   112.1       -1.7        112.1        -1.7
+SS      ``scan`` outputs  setup  209.5       -1.6        6,571.8      -1.6
+SS      ``scan`` outputs  hold   102.4       -1.2        102.4        -1.2
+FF      ``in`` inputs     setup  250.0       -1.6        6,700.0      -1.6
+FF      ``in`` inputs     hold   18.8        -1.7        18.8         -1.7
+FF      ``in`` outputs    setup  357.3       -1.6        6,851.0      -1.7
+FF      ``in`` outputs    hold   95.4        -1.8        95.4         -1.8
+FF      ``x2`` inputs     setup  322.0       -1.6        6,722.0      -1.6
+FF      ``x2`` inputs     hold   26.2        -1.6        26.2         -1.6
+FF      ``x2`` outputs    setup  383.5       -1.6        6,858.0      -1.7
+FF      ``x2`` outputs    hold   89.2        -1.8        89.2         -1.8
+FF      ``out`` inputs    setup  230.6       -1.7        6,730.6      -1.7
+FF      ``out`` inputs    hold   21.4        -1.8        21.4         -1.8
+FF      ``out`` outputs   setup  276.8       -1.7        6,839.8      -1.7
+FF      ``out`` outputs   hold   68.4        -1.8        68.4         -1.8
+FF      ``cfg`` inputs    setup  1,759.2     -1.5        6,759.2      -1.5
+FF      ``cfg`` inputs    hold   33.1        -1.7        33.1         -1.7
+FF      ``cfg`` outputs   setup  1,764.8     -1.7        6,769.5      -1.7
+FF      ``cfg`` outputs   hold   55.2        -1.8        55.2         -1.8
+FF      ``scan`` inputs   setup  332.6       -1.5        6,771.0      -1.5
+FF      ``scan`` inputs   hold   33.1        -1.7        33.1         -1.7
+FF      ``scan`` outputs  setup  325.3       -1.7        6,720.0      -1.7
+FF      ``scan`` outputs  hold   59.0        -1.8        59.0         -1.8
 ======  ================  =====  ==========  ==========  ===========  ==========
 
 No pair reads optimistic: the differences lie from -1.8 ps to -0.4 ps. On
@@ -591,22 +593,22 @@ fail on ``u_lce/VDD``.
 register-port bit in both directions, and the clocks, resets and test ports
 as parent ports. OpenROAD places it, builds its clock tree, routes it through
 detailed routing and checks the supply. Its timing from the models is given
-in the following table, worst slack in ps from run 22. Setup is at SS and
+in the following table, worst slack in ps from run 23. Setup is at SS and
 hold at FF.
 
 ================  ==========  =========  ===========  ==========  ================  ===============
 Ports             func setup  func hold  shift setup  shift hold  Flat, func setup  Flat, func hold
 ================  ==========  =========  ===========  ==========  ================  ===============
-``in`` inputs     433.2       44.7       9,433.2      44.7        72.1              21.3
-``in`` outputs    595.7       75.9       9,689.6      75.9        205.8             85.8
-``x2`` inputs     302.5       78.6       9,302.5      78.6        54.1              29.7
-``x2`` outputs    545.5       43.3       9,747.6      43.3        157.2             83.0
-``out`` inputs    381.2       71.5       9,381.2      71.5        36.2              19.9
-``out`` outputs   616.2       31.3       9,741.7      31.3        102.7             65.7
-``cfg`` inputs    3,551.0     32.5       9,551.0      32.5        1,628.9           27.4
-``cfg`` outputs   3,585.0     30.4       9,599.1      30.4        1,643.1           54.3
-``scan`` inputs   143.0       10.2       6,643.0      10.2        200.7             18.4
-``scan`` outputs  162.8       59.1       6,531.5      59.1        143.9             52.3
+``in`` inputs     467.2       24.4       9,467.2      24.4        54.1              18.8
+``in`` outputs    620.0       84.7       9,688.9      84.7        235.5             95.4
+``x2`` inputs     396.2       56.7       9,396.2      56.7        67.7              26.2
+``x2`` outputs    592.8       53.9       9,724.4      53.9        239.0             89.2
+``out`` inputs    470.0       53.4       9,470.0      53.4        52.2              21.4
+``out`` outputs   556.2       37.1       9,690.4      37.1        108.1             68.4
+``cfg`` inputs    3,548.8     39.8       9,548.8      39.8        1,620.1           33.1
+``cfg`` outputs   3,581.8     33.5       9,596.7      33.5        1,641.6           55.2
+``scan`` inputs   146.7       6.4        6,646.7      6.4         143.9             33.1
+``scan`` outputs  171.2       82.8       6,540.5      82.8        209.5             59.0
 ================  ==========  =========  ===========  ==========  ================  ===============
 
 The pins of the table are the block's, so an input row times a path from a
@@ -614,13 +616,13 @@ parent flop into the block and an output row a path from the block to a
 parent flop. The last two columns give the flat block's slack for the same
 group under its own budgets (section 8.3), which assume a parent whose port
 registers are clocked at the block's reference arrival. The trial parent
-clocks its flops about 40.1 ps after that at SS, and its ``scan_in`` pins come
-straight from parent ports, budgeted as in section 4.1 against the parent
-flops' mean arrival, which leaves 10.2 ps of hold at FF there. The detailed router ended with 0 violations
-after 4 passes, ``check_power_grid`` found ``VDD`` and ``VSS`` connected
-with the block's pins included, and the flow took 7 minutes at 4
-threads. The layout picture ``runs/parent.png`` is that of run 16, on the
-views of release 1.0.1.
+clocks its flops about 10.3 ps before that at SS, and its ``scan_in`` pins
+come straight from parent ports, budgeted as in section 4.1 against the
+parent flops' mean arrival, which leaves 6.4 ps of hold at FF there. The
+detailed router ended with 0 violations after 3 passes, ``check_power_grid``
+found ``VDD`` and ``VSS`` connected with the block's pins included, and the
+flow took 6 minutes 31 seconds at 4 threads. The layout picture
+``runs/parent.png`` is that of run 16, on the views of release 1.0.1.
 
 8.6 Open items
 --------------
@@ -635,7 +637,7 @@ views of release 1.0.1.
   ``check_power_grid`` only. No merged GDS of parent and block has been
   through DRC.
 * The parent's clock-tree builder balances its flops to the late
-  clock-tree arc at SS. At FF it leaves them up to 13 ps before the block's
+  clock-tree arc at SS. At FF it leaves them up to 41 ps before the block's
   reference, which the parent's hold repair covers.
 
 9 Reference model

@@ -19,7 +19,7 @@ the release command from a clean checkout of the recovery work, which did
 not pass; run 19b built its successor from an empty ``build/``, and run 20
 is the release run of 1.1. Run 21 laid out the RTL of release 1.2 from an
 empty ``build/``, and run 22, which gives release 1.2, went on from its
-global route. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
+global route. Run 23 gives release 1.3 from an empty ``build/``. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -70,16 +70,21 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
         (11)
 22      release 1.2, from run 21's       427a0de     ECO, views,   +34.8     0         +0.1         0         0    11,443.0
         global route (11)                            sign-off
+23      release 1.3, block shift of a    44269b9,    ECO, views,   +35.2     0         +0.9         0         0    11,428.7
+        block of -1, from an empty       17459d0     sign-off
+        build (12)
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion
 delay of each tree is in records 03 and 04. The layout pictures are
 ``placed.png`` (run 3), ``routed_run16.png`` (run 16, release 1.0.1),
 ``routed_run18.png`` (run 18), ``routed_run19b.png`` (run 19b, release
-1.1) and ``routed.png`` (run 22, release 1.2),
+1.1), ``routed_run22.png`` (run 22, release 1.2) and ``routed.png`` (run 23,
+release 1.3),
 with the macros in dark blue, flip-flops coloured by unit and other cells in
 grey. ``congestion_run16.png``, ``congestion_run18.png``,
-``congestion_run19b.png`` and ``congestion.png`` are the routing-usage maps
+``congestion_run19b.png``, ``congestion_run22.png`` and ``congestion.png``
+are the routing-usage maps
 of the same runs, and
 ``parent.png`` is the trial parent of run 16. The pictures from run 16 on
 carry their legends.

@@ -9,20 +9,55 @@ transformed as 32 x 32 in four passes through two pipelined FFT lanes, in
 16-bit block floating point, bit-exact with the Python model in `model/`.
 The block is flat, targets 1.0 GHz on ASAP7 and holds seven SRAM macros.
 
-![Routed lce (run 22, release 1.2), flops coloured by unit as its legend gives](runs/routed.png)
+![Routed lce (run 23, release 1.3), flops coloured by unit as its legend gives](runs/routed.png)
 
-The block is **signed off as release 1.2**: run 22, `make signoff
-SIGNOFF_FLAGS=--record` at 427a0de, gives SIGNOFF PASS with every check of
-the `signoff` command passing in both modes at every corner, the committed
-views equal to the rebuilt ones, and all of the project's own scripts
-passing (`runs/11_block_float.rst`, section 4). Run 22 took the flow results
-of run 21, which laid the block out from an empty `build/`, from global route
-on, so no release run from a clean checkout has rebuilt it yet.
+The block is **signed off as release 1.3**: run 23 laid it out from an empty
+`build/`, and `make signoff SIGNOFF_FLAGS=--record` at 17459d0 gives
+SIGNOFF PASS with every check of the `signoff` command passing in both modes
+at every corner, the committed views equal to the rebuilt ones, and all of
+the project's own scripts passing (`runs/12_block_shift.rst`, section 3).
+`signoff run signoff/lce.toml --release` on the same build at 6d377c5 also
+passes (30 checks, the recorded figures compared). No release run from a
+clean checkout has rebuilt release 1.3.
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
 Specification, section 8, which also gives the frozen outline). The last
-such change is a3b89a2, for the testbench run `block_float`.
+such change is 44269b9, for the testbench run `block_float`.
+
+## Release 1.3
+
+Release 1.3 mends one defect of release 1.2. A block whose largest
+one's-complement magnitude is 0 holds only 0 and -1, and release 1.2 did not
+shift it, so the next pass's halvings rounded every -1 to 0. A filter whose
+only non-zero taps are -1 gave all-zero results, and so did a frame whose
+pass 2 wrote only 0 and -1. Such a block is now shifted one step further than
+a 1 would be, in the taps, the frame passes and the read shift alike
+(Cagayan-LCE Specification, section 3.6). Each lane and the generator flag a
+negative value beside their maxima (`rtl/lce_lane.sv`,
+`rtl/lce_generator.sv`, `rtl/lce_sequencer.sv`), and the bench run
+`block_float` holds the cases `minus_one_taps` and `minus_one_pass`, which
+fail on release 1.2. The block was laid out again from synthesis with the
+flow and constraints of release 1.2, at the same outline, macro places and
+pin sides.
+
+The figures of release 1.3 against release 1.2 are given in the following
+table (run 23 against run 22).
+
+| Figure | Release 1.2 | Release 1.3 | Limit or target |
+|---|---|---|---|
+| `power_mw` at TT, workload | 94.55 mW | 94.61 mW | at most 98.4 mW |
+| setup at SS, `func` and `shift` | +34.8 ps, +738.4 ps | +35.2 ps, +751.3 ps | 0 ps (+30 ps project target) |
+| hold at FF | +0.1 ps | +0.9 ps | 0 ps |
+| port-path hold at FF, both modes | +20.5 ps (`scan_in[5]`) | +29.8 ps (`in_tvalid`) | 10 ps |
+| hold buffers | 912 | 909 | 1,900 |
+| placed cells | 77,571 | 77,211 | none |
+| insertion at SS | 317.0 ps | 329.6 ps | 350 ps |
+| port skew | 18.6 ps | 29.3 ps | 50 ps |
+| clock-pin slew at TT | 55.1 ps | 30.3 ps | 60 ps |
+| SLVT share | 1.02 % | 1.11 % | 35 % |
+| frame and channel-switch cycles | 2,264 and 3,396 | 2,264 and 3,396 | 2,272 and 3,408 |
+| pin positions along their edges | release 1.2 | 280 of 375 moved, 3.1 um median, 13.9 um at most | none |
 
 ## Release 1.2
 
@@ -195,29 +230,29 @@ with its figure.
 
 The targets are those of the specification (`signoff/lce.limits.toml` and
 `doc/specification.rst`), and the power target is the project's own (a goal
-in `signoff/lce.toml`). Every result comes from run 22
-(`runs/11_block_float.rst`, section 4).
+in `signoff/lce.toml`). Every result comes from run 23
+(`runs/12_block_shift.rst`, section 3).
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +34.8 ps setup at SS in `func` (+738.4 ps in `shift`, every register timed), TNS 0 |
-| Hold, 8 ps uncertainty | 0 ps at every corner | +0.1 ps at FF, +5.5 ps at TT, +12.0 ps at SS, in both modes |
-| Port-path hold at FF, resets aside | 10 ps (integration notes) | +20.5 ps (`scan_in[5]`), every other group +22.0 ps or more |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | +35.2 ps setup at SS in `func` (+751.3 ps in `shift`, every register timed), TNS 0 |
+| Hold, 8 ps uncertainty | 0 ps at every corner | +0.9 ps at FF, +6.7 ps at TT, +17.5 ps at SS, in both modes |
+| Port-path hold at FF, resets aside | 10 ps (integration notes) | +29.8 ps (`in_tvalid`), every other group +32.4 ps or more |
 | Configuration clock, 120 ps uncertainty | 250 MHz | met |
 | Crossings and resets bounded | 1.0 ns max delay | crossings 10 of 10; constrained, sdc and exceptions pass |
 | Frame time (`frame_cycles`) | 2,272 cycles at 2 lanes | 2,264 (bench `test=workload`) |
 | Channel switch (`channel_switch_cycles`) | 3,408 cycles at 2 lanes | 3,396 |
 | Accuracy against the floating-point convolution | 40 dB on white noise and 34 dB on peak frames, through single-tap filters (Cagayan-LCE Specification, section 3.10) | met by every single-tap case and family in the model; longer filters have no minimum |
 | Outline (`die_area_um2`) | at most 34,536 um2 | 34,535.7 um2: die 219.024 x 157.680 um, core 214.704 x 153.360 um |
-| SLVT share | at most 35% of cells | 1.02% |
-| Insertion delay | at most 350 ps | 317.0 ps worst and 272.9 ps mean at SS, 209.8 ps at FF (extracted) |
-| Port skew at the stream ports | 50 ps (5% of the period) | 18.6 ps at worst, FF |
-| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 55.1 ps |
+| SLVT share | at most 35% of cells | 1.11% |
+| Insertion delay | at most 350 ps | 329.6 ps worst and 289.7 ps mean at SS, 220.3 ps at FF (extracted) |
+| Port skew at the stream ports | 50 ps (5% of the period) | 29.3 ps at worst, SS |
+| Clock-pin slew at TT | at most 60 ps (sign-off clock check) | 30.3 ps |
 | Static IR drop per rail | at most 2% | 1.46% on VDD, 1.42% on VSS |
-| Power at TT, workload run | 98.4 mW (project goal) | 94.55 mW (SRAMs 58.54 mW) |
+| Power at TT, workload run | 98.4 mW (project goal) | 94.61 mW (SRAMs 58.54 mW) |
 | Transpose-network routed length | median at most 1.25 x Steiner | 1.008 |
 | Scan | 9 chains, shift through each | all 9 pass on the final netlist |
-| Size | about 52,000 placed cells | 77,571 placed cells (`runs/01_sizing.rst`) |
+| Size | about 52,000 placed cells | 77,211 placed cells (`runs/01_sizing.rst`) |
 
 ## Layout of the repository
 
@@ -247,8 +282,7 @@ a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
 the four-state reset check. It took 22 minutes from an empty `build/` and
-an empty home folder at ccb39f8, beside a detailed route, and 23 minutes at
-8e14b4a, beside a sign-off run.
+an empty home folder at 20ed8d8, beside a detailed route.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and
@@ -279,14 +313,14 @@ the trial parent's checks run on a built database, outside `make signoff`:
 `tests/checks/check_views_test.sh build/views build/flow/results/lce_eco`
 (16 cases, among them a model with an output-hold arc 5 ps optimistic and
 one with a setup arc 15 ps pessimistic) and `make test-parent-checks`
-(16 cases). Both passed on the views of 7743a3c, and the views check's
-test passed again, 16 of 16, on the views of run 19b. `make power-breakdown`
+(16 cases). Both passed on the views of 7743a3c and, 16 of 16 each, on
+those of run 23. `make power-breakdown`
 writes `build/checks/power_breakdown.rst` from the last full sign-off, and
 its test is `make test-power-breakdown` (9 cases, passed on release
-1.0.1 and, 9 of 9, on run 19b). The ECO's recovery step is tested by
+1.0.1 and, 9 of 9, on runs 19b and 23). The ECO's recovery step is tested by
 `tests/checks/eco_recover_test.sh build/flow/results/lce_eco` (2 cases,
-passed on run 18's database, on run 19's extraction and on run 19b's
-final database). Each stage reruns only when the content of
+passed on run 18's database, on run 19's extraction and on the final
+databases of runs 19b and 23). Each stage reruns only when the content of
 its inputs changes. Results go to `build/`, which is best made a link to a
 folder outside the checkout.
 
@@ -336,23 +370,26 @@ read_slang, Verilator, Icarus Verilog, GNU patch, KLayout with its Python module
 - The trial parent's M9 joins over the block were checked by the router and
   `check_power_grid` only; no merged GDS of parent and block has been
   through DRC.
-- Hold inside the block is +0.1 ps at FF, since register paths are
+- Hold inside the block is +0.9 ps at FF, since register paths are
   repaired to the specification's 8 ps uncertainty with no extra margin. A
   parent that times the block flat, rather than through its views, reads
   such paths a few picoseconds worse than the block alone and finds no
-  margin there. Port paths keep at least 20.5 ps.
+  margin there. Port paths keep at least 29.8 ps.
 - No register was put behind a new clock gate. The power breakdown gives
   2,250 ungated flops that toggle in fewer than 10 % of their cycles, whose
   clock pins draw 2.58 mW at most, and the output unit's gates pass every
   clock edge of the workload. Gating them is an RTL change.
 - The swap-only ECO judges its recovery floor on the flow's own timing of
   sign-off's extraction. In run 19b it read +37.8 ps after recovery, as
-  sign-off did, and in run 22 +35.0 ps against sign-off's +34.8 ps; in run
+  sign-off did, in run 22 +35.0 ps against sign-off's +34.8 ps, and in run
+  23 +35.2 ps as sign-off did; in run
   18, with its SDC read before the SPEF, the two differed by 13 ps.
-- 9 leaf buffers drive flops above 25 ps of estimated slew at SS at their
-  strongest size in run 21; sign-off reads the clock-pin slew at 55.1 ps at
-  TT in run 22, against 60 ps.
-- The block is about 1.5 times the planned cell count (77,571 placed cells
+- The clock-pin slew at TT read 55.1 ps in run 22 and 30.3 ps in run 23,
+  and the worst insertion at SS 317.0 and 329.6 ps, with the same flow on
+  the two placements. Neither change was traced to a cause, so the margins
+  to the 60 ps and 350 ps limits are not known to hold for another
+  placement.
+- The block is about 1.5 times the planned cell count (77,211 placed cells
   against about 52,000; `runs/01_sizing.rst`).
 - Through 512-tap filters whose spectrum lies in a few bins, such as smooth
   filters that follow the decay window alone at slow decays, accuracy falls

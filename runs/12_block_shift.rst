@@ -9,7 +9,7 @@ Run 23: block shift of a block of -1
 Release 1.2 lost every result of a filter whose only non-zero taps are -1.
 The mend changed the model, the specification and the RTL together, so the
 block was laid out again from synthesis, with the flow and constraints of
-release 1.2, and signed off in both modes at every corner. The run is listed
+release 1.2, and signed off in both modes at every corner. The runs are listed
 in the following table.
 
 =====  ==================================  ========  ==============================================
@@ -19,6 +19,10 @@ Run    Commit and build                    Time      Outcome
        ``make views``, then ``make         2.5 h     script passed
        signoff SIGNOFF_FLAGS=--record``
        at 17459d0
+24     clean checkout of fa3503d, empty    150 min   SIGNOFF PASS (30 passed) under
+       ``build/``, ``make signoff                    ``--release``; every project script
+       SIGNOFF_FLAGS=--release``                     passed; final DEF and netlist equal
+                                                     to run 23's
 =====  ==================================  ========  ==============================================
 
 1 Cause and mend
@@ -150,10 +154,12 @@ Neither change was traced to a cause.
 
 * ``signoff run signoff/lce.toml --release`` on run 23's build at 6d377c5
   gave ``SIGNOFF PASS lce: 30 passed``, with the recorded figures compared.
-  It read the same build, so no release run from a clean checkout has
-  rebuilt release 1.3, and the project's scripts were not run under it.
+* Run 24, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+  fa3503d with an empty ``build/``, took 150 minutes, rebuilt the final DEF
+  and netlist byte-equal to run 23's, and gave ``SIGNOFF PASS lce: 30
+  passed`` with every project script passing.
 * On run 23's database and views the views check's test passed 16 of 16,
   the trial parent's checks' test 16 of 16, the power breakdown's test 9 of
   9 and the ECO recovery's test 2 of 2.
-* ``make ci`` was not run on a clean checkout after 20ed8d8. The later
-  commits change the views, documents and run records only.
+* ``make ci`` passed on clean checkouts of 20ed8d8 and fa3503d with an
+  empty home folder, in 22 and 23 minutes.

@@ -19,7 +19,8 @@ the release command from a clean checkout of the recovery work, which did
 not pass; run 19b built its successor from an empty ``build/``, and run 20
 is the release run of 1.1. Run 21 laid out the RTL of release 1.2 from an
 empty ``build/``, and run 22, which gives release 1.2, went on from its
-global route. Run 23 gives release 1.3 from an empty ``build/``. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
+global route. Run 23 gives release 1.3 from an empty ``build/``, and run 24
+is its release run, whose final DEF and netlist equal run 23's. From run 17 on, area is sign-off's cell area. Up to run 16 area is the
 standard-cell area without tap and fill cells, and DRC is the router's
 count of violations. Runs 1 and 2 were made on flow files
 that were committed later, in 5e5ebbb, with the changes that their records
@@ -73,6 +74,8 @@ Run     Purpose and record               Commit      Stage         WNS (ps)  TNS
 23      release 1.3, block shift of a    44269b9,    ECO, views,   +35.2     0         +0.9         0         0    11,428.7
         block of -1, from an empty       17459d0     sign-off
         build (12)
+24      release 1.3, release command     fa3503d     ECO, views,   +35.2     0         +0.9         0         0    11,428.7
+        from a clean checkout (12)                   sign-off
 ======  ===============================  ==========  ============  ========  ========  ===========  ========  ===  ==========
 
 Records are named by their number (01 is ``01_sizing.rst``). The insertion

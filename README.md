@@ -16,9 +16,10 @@ The block is **signed off as release 1.3**: run 23 laid it out from an empty
 SIGNOFF PASS with every check of the `signoff` command passing in both modes
 at every corner, the committed views equal to the rebuilt ones, and all of
 the project's own scripts passing (`runs/12_block_shift.rst`, section 3).
-`signoff run signoff/lce.toml --release` on the same build at 6d377c5 also
-passes (30 checks, the recorded figures compared). No release run from a
-clean checkout has rebuilt release 1.3.
+Run 24, the release command `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of fa3503d with an empty `build/`, rebuilt the final DEF and
+netlist byte-equal to run 23's in 150 minutes and gives SIGNOFF PASS (30
+checks, the recorded figures compared) with every project script passing.
 
 The RTL is frozen at commit 533d2d8. Later RTL changes need a reason from a
 sign-off report, a design review finding or a failing test (Cagayan-LCE
@@ -282,7 +283,8 @@ a layout), synthesis, floorplan and placement with the scan chains, the
 floorplan check and its test, `signoff run --early` on the placed database,
 the flow's net-name stop and its test, the SLVT and scan-chain checks and
 the four-state reset check. It took 22 minutes from an empty `build/` and
-an empty home folder at 20ed8d8, beside a detailed route.
+an empty home folder at 20ed8d8, beside a detailed route, and 23 minutes
+at fa3503d.
 
 `make` alone builds through placement. `make cts`, `make route` and
 `make final` continue to the routed and filled database and its GDS, and
